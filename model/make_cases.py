@@ -30,10 +30,14 @@ OP_RELEASE_POST = 0x19
 OP_TRIGGER = 0x1A
 OP_CORE_RESET = 0x1B
 OP_LINK_RESET = 0x1C
+OP_FULL_LOAD = 0x1D
 
 READY_LOW = 0
 READY_HIGH = 1
 READY_PATTERN = 2
+
+FULL_LOAD_START = 0
+FULL_LOAD_END = 1
 
 # Memory sizes of the bench
 SCRIPT_WORDS = 8192
@@ -51,6 +55,11 @@ RECORD = 0xEC
 LATENCY = 1200
 TABLE_SETTLE = 3700
 STOP_IDLE = 1800
+
+# The full-load window covers integrations 2 and 3 of the workload, the same
+# steady state that the IR and idle power scripts replay
+FULL_LOAD_OFFSET = 2816
+FULL_LOAD_CYCLES = 2048
 
 
 # Stimulus sources
@@ -268,6 +277,10 @@ class Case:
     def drop_slack(self, packets):
         self.op(OP_DROP_SLACK, 0, packets)
 
+    def full_load(self, edge):
+        """Mark a window edge at the next sample that the block takes."""
+        self.op(OP_FULL_LOAD, edge)
+
     # Resets
 
     def _trigger(self, sent_words, mid_packet, timeout):
@@ -451,9 +464,20 @@ def case_workload(depth):
     case = Case("workload", "noise on both polarizations, 4-frame dumps, "
                 "spectrum every dump", depth, seed=1, figures=True)
     case.prologue(control=1)
+    total = dump_end(7) + 1000
+    stream = Stream(*case.noise(total))
+    if FULL_LOAD_OFFSET + FULL_LOAD_CYCLES > dump_end(7):
+        raise ValueError("the full-load window reaches the last dump")
     case.start()
     case.text("eight dumps of continuous noise")
-    case.drive(*case.noise(dump_end(7) + 1000))
+    case.drive(*stream.take(FULL_LOAD_OFFSET))
+
+    # Mark the full-load window inside the continuous drive, so that every
+    # cycle between the marks takes a sample
+    case.full_load(FULL_LOAD_START)
+    case.drive(*stream.take(FULL_LOAD_CYCLES))
+    case.full_load(FULL_LOAD_END)
+    case.drive(*stream.take(total - stream.position))
     case.stop()
     case.epilogue()
     return case

@@ -12,6 +12,12 @@ ir_drop_pct = 1.6
 
 [power]
 corner = "slow_1p08V_125C"
+mode = "func"
+# Full load is the workload's steady state, between two figures that the
+# workload run prints: both polarizations noise-like, shortest dump, spectrum
+# requested at every dump
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
 
 [routing]
 top_layer = "TopMetal1"
@@ -87,3 +93,10 @@ max = 1030
 [[goal]]
 figure = "bench_band_latency_cycles"
 max = 1200
+
+# Outline at RTL freeze: 1.4:1, with the placed cells and the macros filling
+# 52% of the core
+[[goal]]
+figure = "die_area_um2"
+min = 4000000
+max = 4200000

@@ -32,10 +32,12 @@ module greylock_dbe_tb;
   localparam logic [7:0] OP_TRIGGER = 8'h1A;
   localparam logic [7:0] OP_CORE_RESET = 8'h1B;
   localparam logic [7:0] OP_LINK_RESET = 8'h1C;
+  localparam logic [7:0] OP_FULL_LOAD = 8'h1D;
 
   localparam logic [31:0] ABORT_WORD = 32'hF000_0000;
   localparam logic [7:0] RECORD_MARK = 8'hEC;
   localparam int DUMP_INTERVAL_LIMIT = 1030;
+  localparam int SHORTEST_DUMP_CYCLES = 4 * 256;
 
   // The crossing reset reaches the link side synchronously, a few link cycles after
   // core_rst_n falls, so the ports are judged only after this many cycles
@@ -618,6 +620,62 @@ module greylock_dbe_tb;
     if (core_release_valid) core_release_requests++;
   endtask
 
+  // Full-load window. A mark takes effect at the core edge at which the block takes the
+  // next sample entry, so a window placed inside a continuous drive starts and ends on
+  // whole samples.
+  int     adc_entry = -1;
+  int     full_load_entry[2] = '{-1, -1};
+  longint full_load_cycle[2] = '{-1, -1};
+  longint full_load_valid = 0;
+
+  always @(posedge core_clk) begin
+    for (int edge_index = 0; edge_index < 2; edge_index++) begin
+      if (full_load_entry[edge_index] >= 0 && full_load_cycle[edge_index] < 0 &&
+          adc_entry == full_load_entry[edge_index]) begin
+        full_load_cycle[edge_index] = cycle;
+        if (edge_index == 0) begin
+          $display("bench: [%0d] full-load window opens at sample entry %0d", cycle, adc_entry);
+          $display("FIGURE full_load_start_ns %0.3f", $realtime);
+        end else begin
+          $display("bench: [%0d] full-load window closes at sample entry %0d", cycle, adc_entry);
+          $display("FIGURE full_load_end_ns %0.3f", $realtime);
+        end
+      end
+    end
+    if (full_load_cycle[0] >= 0 && full_load_cycle[1] < 0 && adc_valid) full_load_valid++;
+  end
+
+  // Check the window: both marks in the run that prints the figures, in order, at least
+  // two dumps of the shortest length apart, with a sample on every cycle between them
+  function automatic void check_full_load();
+    longint length;
+    if (full_load_cycle[0] < 0 && full_load_cycle[1] < 0) begin
+      if (figures) fail("the workload run has no full-load window marks");
+      return;
+    end
+    if (full_load_cycle[0] < 0) begin
+      fail("the full-load window has an end mark but no start mark");
+      return;
+    end
+    if (full_load_cycle[1] < 0) begin
+      fail("the full-load window has a start mark but no end mark");
+      return;
+    end
+    length = full_load_cycle[1] - full_load_cycle[0];
+    if (length <= 0) begin
+      fail($sformatf("the full-load window ends at cycle %0d, before its start at cycle %0d",
+                     full_load_cycle[1], full_load_cycle[0]));
+    end else if (length < 2 * SHORTEST_DUMP_CYCLES) begin
+      fail($sformatf("the full-load window is %0d cycles, shorter than two dumps of %0d cycles",
+                     length, SHORTEST_DUMP_CYCLES));
+    end else if (full_load_valid != length) begin
+      fail($sformatf("adc_valid was high in %0d of the %0d cycles of the full-load window",
+                     full_load_valid, length));
+    end else begin
+      $display("bench: full-load window of %0d cycles from cycle %0d", length, full_load_cycle[0]);
+    end
+  endfunction
+
   // Stop a hung run
   always @(posedge core_clk) begin
     if (watchdog != 0 && cycle > watchdog) begin
@@ -718,6 +776,7 @@ module greylock_dbe_tb;
           repeat (b) begin
             @(posedge core_clk);
             entry = samples[sample_pointer];
+            adc_entry <= #(CORE_DRIVE_NS) sample_pointer;
             sample_pointer++;
             adc_valid <= #(CORE_DRIVE_NS) entry[16];
             adc_h <= #(CORE_DRIVE_NS) entry[15:8];
@@ -772,6 +831,13 @@ module greylock_dbe_tb;
           join_none
           release_armed = 1'b0;
         end
+        OP_FULL_LOAD: begin
+          if (a > 1 || full_load_entry[a] >= 0) begin
+            fail($sformatf("bad or repeated full-load mark %016h at %0d", word, pc - 1));
+          end else begin
+            full_load_entry[a] = sample_pointer;
+          end
+        end
         OP_LINK_RESET: begin
           link_reset_hold = b & 32'h7FFF_FFFF;
           link_test_mode = b[31];
@@ -792,6 +858,7 @@ module greylock_dbe_tb;
             quiet = tlm_valid ? 0 : quiet + 1;
           end
           final_checks(a[0]);
+          check_full_load();
           if (figures) begin
             $display("FIGURE dump_interval_cycles %0d",
                      measured_headers > 1 ? interval_sum / (measured_headers - 1) : 0);
