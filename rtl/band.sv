@@ -40,6 +40,19 @@ module band (
   logic         counted;
   logic [7:0]   multiplier;
 
+  logic         partial_valid;
+  logic         partial_clk;
+  logic [55:0]  rows [8];
+  logic [55:0]  tree_sum [6];
+  logic [55:0]  tree_carry [6];
+  logic [55:0]  partial_sum;
+  logic [55:0]  partial_carry;
+  logic         partial_upper;
+  logic         partial_first;
+  logic         partial_last;
+  logic         partial_counted;
+  logic [3:0]   partial_band;
+
   logic         part_valid;
   logic         part_clk;
   logic [55:0]  product;
@@ -118,8 +131,10 @@ module band (
   end
 
   // Multiply by the low weight byte, then by the high byte in the next cycle.
-  // The next stage adds each byte product into the running sum, which
-  // completes the 48 by 16 multiply.
+  // Each byte product takes two stages, carry-save rows and then one carry
+  // add, and the stage after adds it into the running sum, which completes
+  // the 48 by 16 multiply. The rows are compressed by hand, because a plain
+  // product maps to chains of ripple adders that miss the period.
   assign multiply_valid = stage_valid[3] | stage_valid[4];
   assign multiply_upper = stage_valid[4];
   assign band_first = ~multiply_upper & (multiply_address[4:1] == 4'd0);
@@ -128,24 +143,67 @@ module band (
   assign multiplier = multiply_upper ? weight[15:8] : weight[7:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) part_valid <= 1'b0;
-    else part_valid <= multiply_valid;
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+      part_valid <= 1'b0;
+    end else begin
+      partial_valid <= multiply_valid;
+      part_valid <= partial_valid;
+    end
+  end
+
+  clock_gate u_partial_gate (
+      .clk        (clk),
+      .enable     (multiply_valid),
+      .test_enable(scan_en),
+      .gated_clk  (partial_clk)
+  );
+
+  // Compress the eight shifted rows to a sum and a carry
+  function automatic logic [111:0] carry_save(input logic [55:0] a, input logic [55:0] b, input logic [55:0] c);
+    logic [55:0] sum;
+    logic [55:0] carry;
+    sum = a ^ b ^ c;
+    carry = {(a[54:0] & b[54:0]) | (a[54:0] & c[54:0]) | (b[54:0] & c[54:0]), 1'b0};
+    return {carry, sum};
+  endfunction
+
+  always_comb begin
+    for (int row = 0; row < 8; row++) begin
+      rows[row] = multiplier[row] ? {8'd0, multiplicand} << row : 56'd0;
+    end
+    {tree_carry[0], tree_sum[0]} = carry_save(rows[0], rows[1], rows[2]);
+    {tree_carry[1], tree_sum[1]} = carry_save(rows[3], rows[4], rows[5]);
+    {tree_carry[2], tree_sum[2]} = carry_save(tree_sum[0], tree_carry[0], tree_sum[1]);
+    {tree_carry[3], tree_sum[3]} = carry_save(tree_carry[1], rows[6], rows[7]);
+    {tree_carry[4], tree_sum[4]} = carry_save(tree_sum[2], tree_carry[2], tree_sum[3]);
+    {tree_carry[5], tree_sum[5]} = carry_save(tree_sum[4], tree_carry[4], tree_carry[3]);
+  end
+
+  always_ff @(posedge partial_clk) begin
+    partial_sum <= tree_sum[5];
+    partial_carry <= tree_carry[5];
+    partial_upper <= multiply_upper;
+    partial_first <= band_first;
+    partial_last <= band_last;
+    partial_counted <= counted;
+    partial_band <= {multiply_address[0], multiply_address[7:5]};
   end
 
   clock_gate u_part_gate (
       .clk        (clk),
-      .enable     (multiply_valid),
+      .enable     (partial_valid),
       .test_enable(scan_en),
       .gated_clk  (part_clk)
   );
 
   always_ff @(posedge part_clk) begin
-    product <= multiplicand * multiplier;
-    part_upper <= multiply_upper;
-    part_first <= band_first;
-    part_last <= band_last;
-    part_counted <= counted;
-    part_band <= {multiply_address[0], multiply_address[7:5]};
+    product <= partial_sum + partial_carry;
+    part_upper <= partial_upper;
+    part_first <= partial_first;
+    part_last <= partial_last;
+    part_counted <= partial_counted;
+    part_band <= partial_band;
   end
 
   // Add the product to the running sum of the band
