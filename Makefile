@@ -10,6 +10,7 @@ all: place
 include flow/flow.mk
 include tb/bench.mk
 include scripts/targets/targets.mk
+include scripts/reports.mk
 
 # Run the sign-off command on the sources alone
 signoff-bench:
@@ -27,6 +28,7 @@ early: place
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) --record
 	$(MAKE) scan-shift check-hold xcheck idle-power shift-ir ir-maps
+	$(MAKE) layout-picture shift-hold-groups tie-report
 
 # Four-state run: no control output may be unknown after reset
 XCHECK_SRAMS := $(addprefix $(SRAM_MODELS)/,$(SRAM_FILES))

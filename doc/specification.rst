@@ -336,8 +336,25 @@ The registers of the link domain take ``link_clk`` in func and group 3's clock
 in the test modes, through the clock multiplexer ``clock_mux`` that
 ``test_mode`` selects. The multiplexer's test input is fed from a branch of
 group 3's tree that is early by the link tree's own delay below the
-multiplexer, so that in the test modes the link registers are clocked with
-the core registers.
+multiplexer, so that in the test modes the link registers are clocked at
+the mean arrival of the core registers, which the test modes' port budgets
+count from. The flow tries the branch that the target calls for, then an
+earlier one once the buffer's own delay is known, keeps the nearer of the
+two and pads with buffers when it is early. It reports the arrival that it
+reached (``cts.link_test_clock.txt``), and capture-mode hold repair takes
+what is left.
+
+In the test modes the tester changes the resets at that same mean arrival.
+The reset pins of the three reset synchronizers and of the phase counter
+take the reset ports directly, and their clocks arrive later than the mean.
+Each reset port's net therefore gets delay cells after the clock tree is
+built, until the reset reaches each of these pins at least 0.35 ns after
+its clock at the slow corner, which holds removal in capture mode.
+
+Every clock net drives at most 8 loads, which is the kit's fanout limit.
+Where the tree builder leaves more on a net, the flow splits the loads by
+location under buffers of the driver's size, so that every load of that net
+gains the same stage.
 
 =======  =============  ===========  =========================================
 Mode     ``test_mode``  ``scan_en``  Clocks timed
@@ -433,14 +450,14 @@ Floorplan
 The outline is a rectangle 1.4 times as wide as it is tall. The core is sized
 so that the placed cells and the macros fill 52% of it:
 
-* The 15 macros cover 1.00 mm2, and the scan netlist's cells 0.96 mm2.
-  Placement and repair add about 3%, so the core holds
-  ``(0.96 * 1.03 + 1.00) / 0.52 = 3.82`` mm2.
-* This gives a core of 2,312.16 by 1,651.86 um, snapped to the 0.48 um site
-  and the 3.78 um row, and a die of 2,352.48 by 1,689.66 um with a margin of
-  about 20 um (run 7).
-* The placed design fills 54.2% of the core, because the tie cells (one for
-  each constant pin, 10,348 in run 7) are added after the core is sized.
+* The 15 macros cover 1.00 mm2 and the scan netlist's cells 0.96 mm2. The
+  tie cells, one for each of the netlist's 10,446 constant pins (section Tie
+  cells), add 0.075 mm2, and placement and repair add about 3%, so the core
+  holds ``((0.96 + 0.075) * 1.03 + 1.00) / 0.52 = 3.98`` mm2.
+* This gives a core of 2,354.88 by 1,682.10 um, snapped to the 0.48 um site
+  and the 3.78 um row, and a die of 2,395.20 by 1,719.90 um (4.12 mm2) with a
+  margin of about 20 um (run 9).
+* The floorplan check holds the placed design to 52% within 1 point.
 
 The macros bring all their pins to one long edge on Metal2 and block Metal1 to
 Metal4, so each is placed with its pin edge facing logic (R0 faces south and
@@ -469,6 +486,33 @@ the scan and test pins on Metal2 at the south edge between the weights and
 the readout buffer. The block routes signals on Metal1 to Metal5 and
 TopMetal1, and leaves TopMetal2 to the chip.
 
+Tie cells
+~~~~~~~~~
+
+Every constant pin takes its own tie cell (``sg13g2_tiehi`` or
+``sg13g2_tielo``, 7.26 um2). The project's tie report (``make tie-report``)
+gave these counts on run 7:
+
+==========================================  =======  =======
+Pins tied                                   tiehi    tielo
+==========================================  =======  =======
+reset pins of flops without a reset         7,744    0
+macro pins (BIST, bit masks, spare inputs)  529      1,994
+lockup latch resets                         2        0
+other pins                                  3        62
+==========================================  =======  =======
+
+One tie for up to 8 pins within 20 um along a row would have saved 3,193
+ties, or 0.023 mm2 (0.6% of the die). The ties stay one per pin, because the
+saving is small and a shared tie becomes a routed net across cells that
+every later step (the scan regrouping, the clock tree and the repairs) must
+keep short. Distance is what breaks the limits: ties on macro pins lay 89 um
+from their pins on average in run 7, and the two longest nets broke the
+macros' slew limit at the typical and fast corners. The flow therefore sets
+each tie that drives a macro pin beside its pin, just outside the halo,
+after global placement, and sets any tie that has moved more than 20 um
+from its load beside it again after the clock tree.
+
 Power
 -----
 
@@ -487,12 +531,26 @@ carries no signal, and adds no via.
 Static drop scales with current, so the requirement of 2% at 1.25 times
 full-load power is a limit of 1.6% at full-load power, at the slow corner. The
 shift case is held to the same limit with the worst group's current over its
-15 ns slot. Full-load power is the steady state of the workload, over two
-dump periods once every unit is busy. The sign-off command's power figure
-averages the whole bench run, from reset through the last packet, and gave
-79 mW in run 4, against 141 mW of steady state on the same layout, so its IR
-check understates the drop. The project's IR map script therefore judges the
-steady state.
+15 ns slot.
+
+Full-load power is the steady state of the workload run, in which both
+polarizations are noise-like, dumps are 4 frames long (the shortest) and a
+spectrum packet is sent with every dump. Its window opens 2,816 core cycles
+after the first valid ADC sample of the run, at the first sample of
+integration 2, and lasts 2,048 cycles, which is two dump periods. By then
+every unit is busy, and the drain starts well after the window closes. The
+workload run prints the edges of the window in ns of simulation time as the
+figures ``full_load_start_ns`` and ``full_load_end_ns``. The testbench fails
+the run if either figure is missing, if the end comes before the start, if the
+window is shorter than two dump periods, or if a cycle inside it takes no
+valid sample.
+
+The sign-off command's power and IR checks read only the activity between
+these two figures, so they judge the 1.6% limit at full-load power. The
+project's idle power and IR map scripts replay the same window of the same
+case, and every full-load figure therefore comes from one steady state. You
+use the IR map script for the drop at 1.25 times full-load power against 2%
+and for the maps.
 
 Sizing
 ------
@@ -631,7 +689,7 @@ FFT                          255 steps plus 17, from a frame's last input to its
 reorder                      3, from the FFT output to the read of a whole frame
 accumulator                  4, from a datum to the sum that it triggers
 ranking                      9, from the history read to the write-back and rank datum
-band                         7, from address 255 to ``band_ready``
+band                         8, from address 255 to ``band_ready``
 telemetry and link           46 to write the band packet, about 20 to cross to
                              ``tlm_data``
 ===========================  ==========================================================
@@ -660,7 +718,9 @@ the eastmost. The 434 flops of the link branch stay whole in group 3, because
 the clock multiplexer takes group 3's clock in the test modes, and they lie at
 the east edge. A flop whose region differs from its unit's group moves to its
 region's root clock net, and a clock gate whose flops lie in several regions
-is copied onto each region's root with the same enable. In func and capture
+is copied onto each region's root with the same enable. Each copy is placed
+at the middle of its flops, and each gate that shares its enable with copies
+takes it through a buffer of its own beside the gate. In func and capture
 every root gate passes every edge, so the regrouping changes no function.
 
 ===========  =====================  =========================
@@ -677,19 +737,15 @@ Test
 
 The block has full scan with 16 chains, ``scan_in[i]`` to ``scan_out[i]``,
 chain ``i`` in group ``i / 4``. Chains are stitched by location after
-placement, in 15 um columns, up one column and down the next. Two lockup
-latches (``sg13g2_dllrq_1``, clocked by the launching flop's clock) join the
-core branch of group 3 to its link branch. No chain ends on a synchronizer's
-first stage. The test clock controller's phase counter and the three reset
+placement, in 15 um columns, up one column and down the next. In a chain
+that holds link-domain flops, they stand together between the two halves of
+its core flops, with a lockup latch (``sg13g2_dllrq_1``, clocked by the
+launching flop's clock) at each change of branch. Every chain therefore
+begins and ends on a core flop, and no scan port meets a link-domain flop.
+No chain ends on a synchronizer's first stage. The test clock controller's phase counter and the three reset
 synchronizers stay out of the chains as plain flops. The flow writes the
 chain order and the scan pin order for the chip's DFT (``scan/chains.txt`` and
 ``scan/pin_order.txt`` in the build folder).
-
-The link-domain flops of group 3 come last in their chains, so chains 14 and
-15 end on link flops, whose path to ``scan_out`` is a crossing in func mode.
-The sign-off configuration names the two flops that end them in the layout
-under judgement. Putting the link segment first would end every chain on a
-core flop. That change to the stitching is not made yet.
 
 RTL freeze
 ----------

@@ -18,6 +18,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance -apply_ndr none
+lassign [split_clock_fanout] split_nets split_buffers
+step "$split_buffers buffers split $split_nets clock nets over the fanout limit"
+estimate_parasitics -placement
+repair_clock_nets
+step "[pull_ties] ties set beside their loads again"
 detailed_placement
 
 step "propagated clocks"
@@ -25,10 +30,15 @@ set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 report_worst_slack -max
+step "[split_slow_clock_nets] buffers split clock nets with slow clock pins"
 
 step "macro clock branch"
 attach_macro_clocks $detached
 attach_link_test_clock $link_detached
+if {[catch plan_reset_ports message]} {
+    puts $::errorInfo
+    error "reset planning: $message"
+}
 detailed_placement
 estimate_parasitics -placement
 sta::redirect_file_begin $report_dir/cts.skew.txt
@@ -65,6 +75,7 @@ foreach corner {slow fast} {
 }
 close $out
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $report_dir/cts.hold.txt
+report_gate_slews $report_dir/cts.gate_slews.txt
 
 report_stage
 save_stage

@@ -2,26 +2,30 @@
 
 source [file join [file dirname [info script]] lib.tcl]
 set pass $::env(ECO_PASS)
-begin_stage "eco $pass"
+set label $::env(ECO_LABEL)
+begin_stage "eco $label"
 
 # Load the pass's database and constraints
-# The func pass repairs setup and hold in the functional mode, and the
-# capture pass then repairs hold in capture mode, where the tester times the
-# ports and the resets against core_clk. Each pass has a session of its own,
-# because an input delay with a reference pin cannot be replaced within one.
-# Only the capture pass routes.
+# A pass repairs one mode on the parasitics extracted from its input, in
+# a session of its own, because an input delay with a reference pin cannot
+# be replaced within one. The first func pass repairs setup, hold and the
+# electrical limits and routes. Its result is extracted again, and a second
+# func pass and the capture pass then repair on fresh parasitics, where run
+# 8 left capture hold 0.26 ns short on the routed design's parasitics.
+set input $::env(ECO_INPUT)
+set spef $::env(ECO_SPEF)
+set output $::env(ECO_OUTPUT)
+set route $::env(ECO_ROUTE)
+read_kit {slow fast}
+read_db $input
+set ::clock_tree_built 1
 if {$pass eq "func"} {
-    load_stage route {slow fast}
-    set ::clock_tree_built 1
     read_flow_constraints
 } else {
-    read_kit {slow fast}
-    read_db $build_dir/eco/$design.func.odb
-    set ::clock_tree_built 1
     read_constraints $project_dir/constraints/$pass.sdc
-    source $platform_dir/setRC.tcl
-    set_dont_use $dont_use
 }
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$max_routing_layer
 set block [ord::get_db_block]
 
@@ -31,14 +35,15 @@ proc slack_line {} {
         [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
 }
 
-# Read the routed parasitics at both corners
+# Read the parasitics at both corners
 # They come from a session of their own, because extraction drops the
 # router's patches from the database that it runs on, with the sign-off
 # command's maximum wire model at the slow corner and its minimum at the
-# fast one. On a routed design the resizer takes these as its source, and
-# estimates the nets that it changes from their global routes.
-read_spef -corner slow $build_dir/eco/$design.routed.spef.max
-read_spef -corner fast $build_dir/eco/$design.routed.spef.min
+# fast one. The resizer takes these as its source, and estimates the nets
+# that it changes from wire load alone (EST-0027), which is why the
+# repaired design is extracted and repaired again.
+read_spef -corner slow $spef.max
+read_spef -corner fast $spef.min
 set before [slack_line]
 step "before repair: $before"
 
@@ -103,6 +108,7 @@ if {$func_pass || $hold_slack < $hold_margin} {
         }
     }
     step "[llength $changed] new or resized cells, [dict size $rerouted] nets to route again"
+    set repaired [expr {[llength $changed] > 0}]
     global_route -end_incremental
     check_placement -verbose
 }
@@ -111,39 +117,41 @@ if {$func_pass || $hold_slack < $hold_margin} {
 # the final stage's extraction
 set after [slack_line]
 step "after repair: $after"
-set out [open $report_dir/eco.$pass.summary.txt w]
+set out [open $report_dir/eco.$label.summary.txt w]
 puts $out "before $before"
 puts $out "after $after"
 puts $out "repaired $repaired"
 close $out
 
-# Route what either pass changed
-if {$pass eq "func"} {
-    set flag [open $build_dir/eco/$design.func.repaired w]
-    puts $flag $repaired
+# Route what this pass and an unrouted pass before it changed
+set earlier 0
+if {[file exists $input.repaired]} {
+    set flag [open $input.repaired]
+    set earlier [string trim [read $flag]]
     close $flag
-    set file $build_dir/eco/$design.func.odb
-    step "write $file"
-    write_db $file
-} else {
-    set flag [open $build_dir/eco/$design.func.repaired]
-    set func_repaired [string trim [read $flag]]
-    close $flag
+}
+set pending [expr {$repaired || $earlier}]
+if {$route} {
     set markers 0
-    if {$repaired || $func_repaired} {
+    if {$pending} {
         step "detailed route"
         filler_placement {sg13g2_fill_2 sg13g2_fill_1}
         global_connect
         set_thread_count 8
-        detailed_route -output_drc $report_dir/eco.drc.rpt -verbose 1
+        detailed_route -output_drc $report_dir/eco.$label.drc.rpt -verbose 1
         set_thread_count 4
         global_connect
         set markers [drt::detailed_route_num_drvs]
     }
+    set pending 0
     set out [open $report_dir/eco.summary.txt w]
     puts $out "router_violations $markers"
     close $out
-    set ::stage eco
-    save_stage
 }
+set flag [open $output.repaired w]
+puts $flag $pending
+close $flag
+step "write $output"
+write_db $output.tmp
+file rename -force $output.tmp $output
 end_stage

@@ -101,11 +101,20 @@ $(ROUTED_ODB): $(BUILD_DIR)/route/inputs
 $(BUILD_DIR)/eco/inputs: $(ROUTED_ODB) FORCE
 	$(call hash_inputs,$(ROUTED_ODB) flow/eco.tcl flow/extract.tcl $(SETUP_FILES) $(CONSTRAINTS))
 
+# The first func pass routes its repair, which is extracted again for a
+# second func pass and the capture pass, and the capture pass routes both.
+ECO_FILE = $(BUILD_DIR)/eco/$(BLOCK)
 $(ECO_ODB): $(BUILD_DIR)/eco/inputs
-	EXTRACT_STAGE=route EXTRACT_SPEF=$(BUILD_DIR)/eco/$(BLOCK).routed.spef \
+	EXTRACT_STAGE=route EXTRACT_SPEF=$(ECO_FILE).routed.spef \
 	    $(OPENROAD) -log $(LOG_DIR)/extract.route.log flow/extract.tcl
-	ECO_PASS=func $(OPENROAD) -log $(LOG_DIR)/eco.func.log flow/eco.tcl
-	ECO_PASS=capture $(OPENROAD) -log $(LOG_DIR)/eco.capture.log flow/eco.tcl
+	ECO_PASS=func ECO_LABEL=func ECO_INPUT=$(ROUTED_ODB) ECO_SPEF=$(ECO_FILE).routed.spef ECO_OUTPUT=$(ECO_FILE).func.odb ECO_ROUTE=1 \
+	    $(OPENROAD) -log $(LOG_DIR)/eco.func.log flow/eco.tcl
+	EXTRACT_STAGE=eco EXTRACT_ODB=$(ECO_FILE).func.odb EXTRACT_SPEF=$(ECO_FILE).func.spef \
+	    $(OPENROAD) -log $(LOG_DIR)/extract.func.log flow/extract.tcl
+	ECO_PASS=func ECO_LABEL=second ECO_INPUT=$(ECO_FILE).func.odb ECO_SPEF=$(ECO_FILE).func.spef ECO_OUTPUT=$(ECO_FILE).second.odb ECO_ROUTE=0 \
+	    $(OPENROAD) -log $(LOG_DIR)/eco.second.log flow/eco.tcl
+	ECO_PASS=capture ECO_LABEL=capture ECO_INPUT=$(ECO_FILE).second.odb ECO_SPEF=$(ECO_FILE).func.spef ECO_OUTPUT=$(ECO_ODB) ECO_ROUTE=1 \
+	    $(OPENROAD) -log $(LOG_DIR)/eco.capture.log flow/eco.tcl
 
 $(BUILD_DIR)/final/inputs: $(ECO_ODB) FORCE
 	$(call hash_inputs,$(ECO_ODB) flow/final.tcl flow/timing.tcl $(SETUP_FILES) $(CONSTRAINTS))

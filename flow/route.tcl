@@ -40,7 +40,7 @@ step "overflow markers $overflow"
 estimate_parasitics -global_routing
 step "before repair: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_buffer_percent 5
+repair_timing -setup -setup_margin 0.10 -repair_tns 100 -max_buffer_percent 5
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement

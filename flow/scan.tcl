@@ -219,6 +219,35 @@ foreach copy $group_copies {
             [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
     }
 }
+
+# Give each clock gate that shares its enable with copies a buffer of its own
+# The copies sit in different regions, so the shared enable net spans the
+# die. Unbuffered, it broke the slew limit by 1 ns (run 8), and the resizer
+# could not rebuffer it. A buffer beside each gate leaves the driver a few
+# loads that the repair below can place and size.
+set enables [dict create]
+foreach copy $group_copies {
+    if {![string match *lgcp* [[$copy getMaster] getName]]} continue
+    dict set enables [[$copy findITerm GATE] getNet] 1
+}
+set enable_buffers 0
+foreach net [dict keys $enables] {
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal] || [[$load getMTerm] getName] ne "GATE"} continue
+        set gate [$load getInst]
+        if {![string match *lgcp* [[$gate getMaster] getName]]} continue
+        set buffer [odb::dbInst_create $block [master sg13g2_buf_2] "[$gate getName]_enable_buffer"]
+        $buffer setLocation {*}[$gate getLocation]
+        $buffer setPlacementStatus PLACED
+        set buffered [odb::dbNet_create $block "[$gate getName]_enable"]
+        $load disconnect
+        $load connect $buffered
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffered
+        incr enable_buffers
+    }
+}
+step "$enable_buffers enable buffers on [dict size $enables] shared clock gate enables"
 array unset ::clock_memo
 step "$total scan flops, $link_count on the link branch, $moved moved, [llength $group_copies] clock drivers copied, $removed left empty and removed"
 
@@ -271,14 +300,24 @@ foreach group {0 1 2 3} {
     step "group $group: $count flops"
 }
 
-# Keep each branch together in a chain, core flops first
+# Keep each branch together in a chain, with the link flops between two
+# halves of the core flops
+# A chain then begins and ends on core flops, so no scan port meets a
+# link-domain flop, and each change of branch gets a lockup latch.
 set chains [lmap chain $chains {
     set core {}
     set link {}
     foreach inst $chain {
         lappend $::flop_branch($inst) $inst
     }
-    concat $core $link
+    if {![llength $link]} {
+        set chain
+    } elseif {[llength $core] < 2} {
+        error "a chain holds [llength $link] link flops and only [llength $core] core flops"
+    } else {
+        set half [expr {[llength $core] / 2}]
+        concat [lrange $core 0 [expr {$half - 1}]] $link [lrange $core $half end]
+    }
 }]
 
 # Keep synchronizer first stages off the end of a chain and off a lockup

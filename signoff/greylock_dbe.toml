@@ -90,15 +90,6 @@ text = ["dropped_sum[16] ? 16'hffff"]
 reason = "dropped_packets saturates only after 65,535 dropped packets, far beyond any bench run"
 
 # Clock-domain crossings
-# The scan_out entry names the link-domain flops that end chains 14 and 15
-# in the layout under judgement (scan/chains.txt), and comes first so that
-# it takes their path to the port before the FIFO entry's scheme does.
-[[crossing]]
-scheme = "other"
-from = ["u_link_bridge.u_crossing_reset.u_core_ack_sync.sync_out", "u_link_bridge.u_command_fifo.entry"]
-to = ["scan_out"]
-reason = "link-domain flops that end scan chains; scan_out carries data only in shift, where the link domain takes group 3's clock"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link_bridge.u_command_fifo.read_gray", "u_link_bridge.u_command_fifo.write_gray", "u_link_bridge.u_crossing_reset.core_request", "u_link_bridge.u_crossing_reset.link_request", "u_link_bridge.u_crossing_reset.u_core_request_sync.sync_out", "u_link_bridge.u_crossing_reset.u_link_request_sync.sync_out", "u_link_bridge.u_readout_crossing.publish_count[8]", "u_link_bridge.u_readout_crossing.publish_gray", "u_link_bridge.u_readout_crossing.read_gray"]

@@ -21,6 +21,21 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+# Count the tie cells to come, one for each constant pin
+set tie_loads 0
+set tie_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[lsearch -exact $tie_cells [$master getName]] < 0} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set loads [llength [lmap load [[$iterm getNet] getITerms] {expr {[$load isOutputSignal] ? [continue] : $load}}]]
+        incr tie_loads $loads
+        set tie_area [expr {$tie_area + ($loads - 1) * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+set cell_area [expr {$cell_area + $tie_area}]
+step [format "%d constant pins, %.0f um2 of tie cells to add" $tie_loads $tie_area]
 set core_area [expr {($cell_area * $placement_growth + $macro_area) / $target_utilization}]
 set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
 set core_width [snap [expr {$core_height * $aspect_ratio}] $site_width]

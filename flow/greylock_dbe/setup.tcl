@@ -60,7 +60,7 @@ set abc_script $::env(FLOW_HOME)/scripts/abc_area.script
 
 # Outline
 set target_utilization 0.52
-set utilization_tolerance 0.03
+set utilization_tolerance 0.01
 set aspect_ratio 1.4
 set die_margin 20.0
 # Placement and repair grow the cell area over the scan netlist, so the
