@@ -11,6 +11,7 @@ include flow/flow.mk
 include tb/bench.mk
 include scripts/targets/targets.mk
 include scripts/reports.mk
+include scripts/views/views.mk
 
 # Run the sign-off command on the sources alone
 signoff-bench:
@@ -28,7 +29,7 @@ early: place
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) --record
 	$(MAKE) scan-shift check-hold xcheck idle-power shift-ir ir-maps
-	$(MAKE) layout-picture shift-hold-groups tie-report
+	$(MAKE) layout-picture shift-hold-groups tie-report views
 
 # Four-state run: no control output may be unknown after reset
 XCHECK_SRAMS := $(addprefix $(SRAM_MODELS)/,$(SRAM_FILES))

@@ -1,0 +1,381 @@
+Greylock-DBE integration notes
+==============================
+
+Greylock-DBE is a hard block for the back-end chip. It is one flat
+rectangle in IHP SG13G2 that holds its standard cells, 15 SRAM macros, a
+power grid on Metal1 to Metal5 and TopMetal1, and the block's clock trees. You
+place it as a macro, feed its supplies from the chip's TopMetal2 straps,
+drive its two clocks and route to its pins at three edges. The function,
+ports and packets are described in the specification and the interface
+description (Greylock-DBE specification, all sections, and Greylock-DBE
+interface, all sections).
+
+The figures that depend on a layout are collected in the section Figures at
+the end, with the run that each comes from. The other sections give the
+rules.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the routed database in
+``build/greylock_dbe/final`` into ``build/greylock_dbe/views``, and builds
+the layout first when it is out of date. ``VIEWS_FINAL`` names another
+final folder and ``VIEWS_OUT`` another output folder. Each view is read
+back once by the tool that takes it, and the target fails when one cannot
+be read.
+``make views-selftest`` damages a copy of one view of each kind and shows
+that its read-back fails.
+
+==================================  ==================================================================
+File                                Content
+==================================  ==================================================================
+``greylock_dbe.gds``                the stream with fill, as the flow writes it
+``greylock_dbe.lef``                abstract with the outline, signal and supply pins and obstructions
+``greylock_dbe.v``                  netlist without fill, with tie cells and antenna diodes
+``greylock_dbe.physical.v``         netlist with all cells, fill included, and supply connections
+``greylock_dbe.slow.spef``          parasitics at the slow corner's wire model
+``greylock_dbe.fast.spef``          parasitics at the fast corner's wire model
+``greylock_dbe.MODE.sdc``           the block's constraints of mode ``func``, ``shift`` or ``capture``
+``greylock_dbe.MODE.CORNER.lib``    timing model of each mode at the ``slow`` and ``fast`` corner
+``chains.txt``                      scan chains in order, with the tester's timing in shift
+``pin_order.txt``                   all pins, edge by edge, with layer, centre and width
+``clocks.txt``                      clock insertion delay and skew of each mode and corner
+``arcs.txt``                        model arcs compared with the routed block
+==================================  ==================================================================
+
+The logic netlist keeps the antenna diodes because the SPEF names their
+pins, and it keeps the tie cells because they drive constant pins. Use it
+with either SPEF for timing. The physical netlist is the one for LVS and for
+counting cells.
+
+Outline and pins
+----------------
+
+You place the block by the outline in its abstract. Its pins sit on three
+edges:
+
+=======  ==========  =========================================================================
+Edge     Layer       Pins
+=======  ==========  =========================================================================
+west     Metal3      ``core_clk``, ``core_rst_n``, ``adc_valid``, ``adc_v``, ``adc_h``
+east     Metal3      ``link_clk``, ``link_rst_n``, ``cmd_*``, ``tlm_*``
+south    Metal2      ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+north    TopMetal1   ``VDD`` and ``VSS``, five pins each
+south    TopMetal1   ``VDD`` and ``VSS``, five pins each
+=======  ==========  =========================================================================
+
+Signal pins are 0.2 um wide and reach 0.72 um into the block. You must
+approach each one from outside its edge on its own layer, since the
+abstract obstructs the rest of the layer. The order and position of each
+pin is in ``pin_order.txt``.
+
+Supply hookup
+-------------
+
+The block has no ring. Five TopMetal1 straps of each rail run from the
+north edge to the south edge and carry a supply pin 20 um wide and 10 um
+deep at each end. These ten straps carry nearly all the current, and the
+other straps of the grid are joined to them through the cell rails and the
+Metal5 straps over the macros.
+
+Put one TopMetal2 strap of the chip's grid over each of the ten tapped x
+ranges (table Supply taps), at least as wide as the pin, and fill each of
+the 20 pins with TopVia2. A pin of 20 by 10 um holds an array of 10 by 5
+cuts at the kit's 0.9 um cut, 1.06 um spacing and 0.5 um enclosure. The
+block's IR analysis feeds the rails at these 20 pins only, as ideal
+sources, so a pin that you leave unconnected moves the block's drop above
+its figure.
+
+Static drop
+~~~~~~~~~~~
+
+The requirement of 2% per rail at 1.25 times full-load power holds from
+the chip's supply to every cell of the block. The block's drop, from its
+pins to its cells, and the chip's drop, from its supply to the block's
+pins, add at the pins. The chip's share is therefore 2% less the block's
+figure, and it is smallest at full load. The same rule holds in shift,
+with the worst group's current over its 15 ns slot. Table Supply current
+and drop gives the block's figures, its share of the 2% and the drop that
+is left to you.
+
+The current per pin in that table is the rail current shared evenly over
+the ten pins of the rail. The real share of each pin was not measured.
+
+Clocks
+------
+
+``core_clk`` enters at the west edge and ``link_clk`` at the east edge.
+Each is a single-ended clock pin that drives a tree inside the block. Treat
+each pin as a sink whose insertion delay is the block's mean clock
+arrival at its flops (table Clocks). The port budgets count from that mean,
+so a chip flop that talks to the block sees the budgets as stated only
+when your tree balances it against the mean.
+
+The SRAM clock pins sit on an early branch of the tree, about 1 ns ahead of
+the flops at the slow corner, so the smallest insertion delay of
+``core_clk`` belongs to the macros. ``link_clk`` drives only the link
+domain in func. In shift and capture it clocks nothing, and the link
+domain takes group 3's clock through ``clock_mux``.
+
+Port budgets
+------------
+
+The block's constraints give each port a delay against its clock, counted
+from the clock's mean arrival at the block's flops. The block is timed
+with these delays, a ``sg13g2_buf_4`` driving each input and 20 fF on each
+output.
+
+========================================================  ==========  ==========  ===========
+Ports                                                     Clock       Input (ns)  Output (ns)
+========================================================  ==========  ==========  ===========
+``adc_valid``, ``adc_h``, ``adc_v``                       core_clk    0.0 to 3.0
+``cmd_valid``, ``cmd_last``, ``cmd_data``, ``tlm_ready``  link_clk    0.0 to 9.0
+``cmd_ready``, ``tlm_valid``, ``tlm_last``, ``tlm_data``  link_clk                0.0 to 9.0
+``test_mode``, ``scan_en``, ``scan_in``                   core_clk    0.0 to 5.0
+``scan_out``                                              core_clk                0.0 to 5.0
+``core_rst_n``, ``link_rst_n``                            its domain  0.0 to 5.0
+all ports in shift and capture                            core_clk    0.0 to 5.0  0.0 to 5.0
+========================================================  ==========  ==========  ===========
+
+In func the two resets are bounded to 7.5 ns from the pin, clock latency
+ignored, and have no hold check. The paths between ``core_clk`` and
+``link_clk`` inside the block are bounded the same way. A chip-level timing
+run takes the block's clocks, case analysis and exceptions from
+``greylock_dbe.MODE.sdc``, and the port delays, loads and reference pins in
+it describe the block's boundary only. The driver on each input is left out
+of these files, because the chip's driver takes its place.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by OpenSTA from the routed database with that
+corner's SPEF and the mode's constraints, in a session with one corner
+loaded. Note the following before you use them:
+
+* The arcs carry no on-chip variation. Apply your derate to the block's
+  cell as to any other (the block is timed with 5%, early 0.95 and late
+  1.05, on cells and nets).
+* The arcs carry no clock uncertainty. Setup and hold are scalar figures
+  at the pin, against the clock edge at the clock pin.
+* The clock tree arcs (``min_clock_tree_path`` and
+  ``max_clock_tree_path``) give the insertion delay. Propagate your clocks,
+  or the models' arcs lose their latency.
+* Outputs are modelled unloaded, with their delay tables indexed by the
+  load that you put on them, and inputs without a driver.
+* In shift, the group clocks are generated on the root gates inside the
+  block, where a model cannot hold them. The shift models time each
+  group flop on ``core_clk`` through its root gate, so their arcs count from
+  the tester edge that the group takes. Which edge that is follows from
+  ``chains.txt``.
+* The cell area is the die area, and the leakage is that of all cells and
+  macros at the corner.
+
+``arcs.txt`` compares four arcs of each model (``cmd_data`` setup and hold
+against its link clock, ``tlm_data`` clock to output, ``scan_in`` setup
+against ``core_clk``) with the routed block in OpenSTA, bit by bit. The
+comparison fails above 10 ps.
+
+Resets
+------
+
+Each clock domain has an active-low reset pin, asserted asynchronously and
+released through a two-stage synchronizer. Hold each reset low for at least
+four ``link_clk`` cycles (80 ns), so that the request that carries it into
+the other domain is seen there. A reset of either domain also resets both
+halves of the command FIFO and the readout crossing.
+
+============================  ================================================================
+Case                          First access after the reset ends
+============================  ================================================================
+``core_rst_n`` alone          ``cmd_ready`` and ``tlm_valid`` stay low until both domains are
+                              out of reset and both crossings are empty. A command word
+                              offered in the first ``link_clk`` cycle is not taken. The first
+                              packet taken after ``cmd_ready`` rises is executed normally. The
+                              block is stopped and needs START. If a command packet was open,
+                              the link discards its words through the next ``cmd_last``.
+``link_rst_n`` alone          The same at the link. Acquisition runs on, and a command packet
+                              that was open is lost, so you must start a new packet.
+both together                 The block starts as from power-up.
+============================  ================================================================
+
+The reset outcomes for packets in flight are in the interface description
+(Greylock-DBE interface, section Resets). In shift and capture,
+``test_mode`` bypasses the synchronizers and the tester drives both resets
+directly. The tester changes them only with ``core_clk`` held.
+
+Test modes
+----------
+
+=======  =============  ===========  ============================================
+Mode     ``test_mode``  ``scan_en``  Clocks
+=======  =============  ===========  ============================================
+func     0              0            ``core_clk`` 7.5 ns, ``link_clk`` 20 ns
+shift    1              1            ``core_clk`` 15 ns from the tester
+capture  1              0            ``core_clk`` 60 ns from the tester
+=======  =============  ===========  ============================================
+
+Both test inputs are static in each mode. Hold them low in functional
+operation.
+
+The block has full scan with 16 chains in four groups of four, chain ``i``
+from ``scan_in[i]`` to ``scan_out[i]`` in group ``i / 4``. The test clock
+controller at the clock entry holds one root clock gate for each group and
+a 2-bit counter of tester edges that is not scanned. In func and capture
+the gates pass all edges. In shift each gate passes one edge in four, so
+the groups shift 15 ns apart and each shifts every 60 ns. The SRAM enables
+are forced off in shift. Two lockup latches join the core and link branches
+of group 3.
+
+``chains.txt`` lists each chain from ``scan_in`` to ``scan_out`` with its
+lockup latches, traced through the routed netlist and checked against the
+order that the scan stage wrote. Its header gives the tester's timing in
+shift: the edge that each group takes, when ``scan_in`` must be stable and
+when ``scan_out`` may be strobed.
+
+Routing over the block
+----------------------
+
+TopMetal2 is free over the block, for your power straps and signals.
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole
+outline, cut back by the layer's spacing around each pin. Do not route or
+place anything on those layers inside the outline. The block contributes no
+TopMetal2, so your fill must bring TopMetal2 to its density over the block.
+
+The abstract carries no antenna figures, so the chip's antenna check cannot
+see the gates behind the block's inputs. Each input pin drives a buffer near
+its edge. Place an ``sg13g2_antennanp`` beside each input pin of the block
+and beside each chip gate that a block output drives, and check antennas on
+the chip's GDS.
+
+Figures
+-------
+
+The figures below are from run 7 (the layout of commit ea50764), its
+sign-off run 8, and the project's scripts on run 7's database. Refresh
+this section when a later layout replaces run 7.
+
+Outline
+~~~~~~~
+
+==============================  ========================================  ==========================
+Figure                          Value                                     Source
+==============================  ========================================  ==========================
+die                             2,352.48 by 1,689.66 um                   run 7
+core                            2,312.16 by 1,651.86 um from (20.16,      run 7
+                                18.90) um
+west pins, Metal3               y from 1,218.0 to 1,260.0 um              run 7, ``pin_order.txt``
+east pins, Metal3               y from 243.6 to 422.1 um                  run 7, ``pin_order.txt``
+south pins, Metal2              x from 1,073.76 to 1,224.96 um            run 7, ``pin_order.txt``
+==============================  ========================================  ==========================
+
+Supply taps
+~~~~~~~~~~~
+
+Each range carries a pin at the north edge (y from 1,679.66 to 1,689.66 um)
+and at the south edge (y from 0 to 10 um), 20 um wide on TopMetal1
+(run 7).
+
+=====  =====================  ===========
+Rail   x range (um)           Centre (um)
+=====  =====================  ===========
+VSS    37.66 to 57.66         47.66
+VDD    82.66 to 102.66        92.66
+VSS    577.66 to 597.66       587.66
+VDD    622.66 to 642.66       632.66
+VDD    1,162.66 to 1,182.66   1,172.66
+VSS    1,207.66 to 1,227.66   1,217.66
+VDD    1,702.66 to 1,722.66   1,712.66
+VSS    1,747.66 to 1,767.66   1,757.66
+VDD    2,242.66 to 2,262.66   2,252.66
+VSS    2,287.66 to 2,307.66   2,297.66
+=====  =====================  ===========
+
+Supply current and drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner (1.08 V), with the rails fed at their 20 pins. The block's
+drop is from ``make ir-maps`` and ``make shift-ir`` on run 7. The currents
+are the power of those runs over 1.08 V, shared evenly over ten pins a rail.
+
+=====================================  ==================  ==================
+Figure                                 Full load           Shift, worst group
+=====================================  ==================  ==================
+power, steady state                    146.3 mW            24.8 mW (group 0)
+current per rail                       135 mA              23.0 mA
+current per pin                        13.5 mA             2.3 mA
+current per pin at 1.25 times          16.9 mA             2.9 mA
+block drop at 1.25 times, VDD          1.47% (15.8 mV)     0.75% (8.1 mV)
+block drop at 1.25 times, VSS          1.45% (15.7 mV)     0.82% (8.9 mV)
+share of the 2% that the block uses    73% VDD, 73% VSS    38% VDD, 41% VSS
+left to the chip, VDD                  0.53% (5.8 mV)      1.25% (13.5 mV)
+left to the chip, VSS                  0.55% (5.9 mV)      1.18% (12.8 mV)
+=====================================  ==================  ==================
+
+Clocks
+~~~~~~
+
+Insertion delay in ns from the clock pin, written by ``make views`` on run
+7 (``clocks.txt``). The mean is over the flops that the clock reaches
+directly and is the reference of the port budgets. The range covers all
+clocked pins, the SRAM clock pins included. Skew is the worst between the
+launching and capturing clock pins of one path, with the clock uncertainty
+included, as ``report_clock_skew`` gives it.
+
+=======  ========  ============  ======  ==============  ======
+Mode     Corner    Clock         Mean    Range           Skew
+=======  ========  ============  ======  ==============  ======
+func     slow      core_clk      2.58    1.49 to 3.42    2.17
+func     slow      link_clk      1.32    0.61 to 1.42    1.23
+func     fast      core_clk      1.15    0.65 to 1.65    1.09
+func     fast      link_clk      0.54    0.24 to 0.60    0.84
+shift    slow      core_clk      2.89    1.49 to 3.42    1.48  
+shift    fast      core_clk      1.30    0.65 to 1.65    0.80  
+capture  slow      core_clk      2.60    1.49 to 3.42    2.17
+capture  fast      core_clk      1.15    0.65 to 1.65    1.09
+=======  ========  ============  ======  ==============  ======
+
+In shift the mean is that of the flops on ``core_clk`` itself (the reset
+synchronizers and the phase counter), the range takes ``core_clk`` through
+the root gates to all groups, and the skew is the largest of the four
+group clocks. Run 8 passed the sign-off command's port skew check in all
+modes.
+
+Open items
+~~~~~~~~~~
+
+The block is not signed off. These items stand open in run 8 and are
+listed with their figures in the project's pending list.
+
+==================================  ==========================================================
+Item                                Figure
+==================================  ==========================================================
+func setup, slow corner             -0.492 ns, the band unit's 48 by 8 multiply (run 8)
+func and shift hold, fast corner    -0.023 ns, one ranking register (run 8)
+capture hold on the command inputs  -0.261 ns (run 8)
+capture removal on the reset ports  -0.102 ns (run 8)
+slew, capacitance and fanout        34 slew, 62 capacitance and 16 fanout misses (run 8)
+clock-pin slew                      421 ps on 43 ranking flops against 150 ps (run 8)
+VDD to VSS short on TopMetal1       at (2,305.85, 1,039.50) um on the easternmost VSS tapped
+                                    strap (run 8). The grid script is fixed and not yet built,
+                                    and the fix can move the tapped x ranges.
+LVS                                 fails on the same short (run 8)
+kit's extra DRC rules and density   not run
+current share of each supply pin    not measured, the even share is assumed
+==================================  ==========================================================
+
+Port hold without the assumed drivers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's constraints drive each input with a ``sg13g2_buf_4``, and
+part of the hold margin at the ports rests on that driver's delay. Read with
+the hand-off constraints, which leave the drivers out, the worst hold slack
+at the slow corner moves to the command inputs as follows (``make views`` on
+run 7, logic netlist and slow SPEF). The chip's input drivers decide the
+real figure.
+
+=======  ================================  =======================
+Mode     With the drivers (run 7 flow)     Without the drivers
+=======  ================================  =======================
+shift    +0.056 ns                         -0.012 ns
+capture  -0.261 ns                         -0.295 ns
+=======  ================================  =======================

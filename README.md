@@ -92,9 +92,9 @@ Open, each with its figure in `signoff/pending`:
 | `tests/targets/` | the benches that give the power and IR scripts their activity |
 | `constraints/` | one SDC per mode: `func.sdc`, `shift.sdc`, `capture.sdc` |
 | `flow/` | the Tcl flow: `lib.tcl`, stage scripts, and the block's `setup`, `floorplan`, `pdn` and `clock` files |
-| `scripts/` | the floorplan check, the hold-buffer check, the landing checks, and under `targets/` the idle power, shift IR and IR map scripts |
+| `scripts/` | the floorplan check, the hold-buffer check, the landing checks, the layout picture, shift hold by group and tie reports, under `targets/` the idle power, shift IR and IR map scripts, and under `views/` the hand-off views |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | the specification, the interface description and the design review |
+| `doc/` | the specification, the interface description, the integration notes and the design review |
 | `runs/` | the runs table, run records and the layout picture |
 
 ## Tools
@@ -131,11 +131,17 @@ Other targets:
 | `make shift-ir` | static IR drop in shift at 1.25 times the worst group's slot current, against 2% |
 | `make ir-maps` | IR maps and a per-net table for full load and shift, full load judged at 1.25 times its steady-state power against 2% |
 | `make targets-selftest` | each of the three target scripts on a bad input, where each must fail |
+| `make views` | hand-off views from the final database into `build/greylock_dbe/views`: GDS, LEF abstract, Liberty for each mode at the slow and fast corner, netlists with and without physical cells, SPEF of both corners, SDC of each mode, the traced chain file and the pin order, each read back once by the tool that takes it |
+| `make views-selftest` | each view's read-back on a damaged copy, where each must fail |
+| `make layout-picture` | the routed block with macros, cell rows, straps and pins (`layout.png`), and Metal5 alone |
+| `make shift-hold-groups` | worst shift hold at the fast corner for each pair of scan groups |
+| `make shift-hold-selftest` | the shift-hold script without parasitics and with a group false-pathed, where each must fail |
+| `make tie-report` | tie cells by the kind of pin that they drive, their distance to it, and the saving of shared ties |
 | `make reports` | placed picture, cell counts by unit and the floorplan check |
 | `make bench` | the testbench in Verilator, every run |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make xcheck` | the four-state Icarus run |
-| `make signoff` | `make final`, the full sign-off run with `--record`, then the project's own checks above |
+| `make signoff` | `make final`, the full sign-off run with `--record`, then the project's own checks, reports and views above |
 
 A stage is rebuilt only when the hash of its inputs changes. `build/` can be a
 link to a cache folder; a clean checkout rebuilds everything from committed
