@@ -562,7 +562,8 @@ macros. ``D`` is set after the first synthesis to bring the synthesized logic
 cell count (buffers and ties aside) nearest 33,000.
 
 The first synthesis, at ``D = 12``, gave 56,769 logic cells, and ``D = 9``
-gave 54,129 (54,408 since the threshold compare was pipelined). ``D`` is therefore 9, the depth that comes nearest 33,000 while
+gave 54,129 (54,408 once the threshold compare was pipelined, and 54,055 once
+the band multiply was split over two stages). ``D`` is therefore 9, the depth that comes nearest 33,000 while
 keeping three history macros. The count stays far above the plan for three
 reasons:
 
@@ -585,24 +586,25 @@ Cell budget
 =======================  ==============  ===========  ========================================
 Unit                     Planned cells   Synthesized  Main content
 =======================  ==============  ===========  ========================================
-input and control        1,500           1,436        input registers, run and drain sequencer,
+input and control        1,500           1,359        input registers, run and drain sequencer,
                                                       command parser
-filterbank               3,500           5,170        tap-pair selection for 8 products of 8 by
+filterbank               3,500           5,177        tap-pair selection for 8 products of 8 by
                                                       12 bits, delays
-FFT                      11,000          26,848       8 butterflies, 3 complex multipliers,
+FFT                      11,000          26,785       8 butterflies, 3 complex multipliers,
                                                       register delays of 32 down to 1
 reorder and unscramble   1,500           883          addressing, two adders per part
 power                    2,000           2,149        two 16-bit squarers
 accumulator              1,500           776          48-bit adder, V pass read
 ranking                  6,000           6,690        selection network for ``D`` codes,
                                                       threshold compare, float encoder
-band                     3,000           7,411        48 by 16 product, band sums, flag mask
-telemetry and link       2,500           3,013        builder, command FIFO, crossings
+band                     3,000           7,188        48 by 16 product in carry-save rows, band
+                                                      sums, flag mask
+telemetry and link       2,500           3,016        builder, command FIFO, crossings
 test and clocks          500             32           root gates, reset synchronizers
-total                    33,000          54,408
+total                    33,000          54,055
 =======================  ==============  ===========  ========================================
 
-The synthesized counts come from ``make synth`` at commit 3e314db (report
+The synthesized counts come from ``make synth`` at commit f840df5 (report
 ``synth.units.txt``). Clock gates count in their own unit.
 
 Budgets
@@ -752,4 +754,6 @@ RTL freeze
 
 The RTL is frozen at commit 3e314db. From there on, a change to ``rtl/``
 needs a reason from a report, a review or a failing test, written in its
-commit message.
+commit message. One such change has been made: commit f840df5 splits the
+band unit's byte multiply over two stages, for run 8's setup miss of
+0.492 ns on it.

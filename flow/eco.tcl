@@ -69,7 +69,13 @@ if {$func_pass || $hold_slack < $hold_margin} {
     step "repair"
     remove_fillers
     global_route -start_incremental
-    if {$pass eq "func"} {
+    # The second func pass works on the first pass's routes, whose global
+    # routes the resizer cannot rebuild into buffer trees (RSZ-0074 in run
+    # 9), so it repairs setup by sizing and pin swaps alone.
+    if {$pass eq "func" && $label eq "second"} {
+        repair_design
+        repair_timing -setup -skip_buffering -setup_margin $setup_margin -repair_tns 100
+    } elseif {$pass eq "func"} {
         repair_design
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 2
     }
