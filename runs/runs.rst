@@ -111,3 +111,25 @@ hold slack over every mode and corner.
      - 54,408
      - 57.8%
      - `run08_signoff.rst`
+   * - 9
+     - 60f1a89
+     - GDS
+     - +0.119
+     - 0.00
+     - +0.012
+     - 0
+     - see run 10
+     - 54,055
+     - 56.0%
+     - `run09_closure_flow.rst`
+   * - 10
+     - 60f1a89
+     - sign-off on run 9's GDS
+     - +0.119
+     - 0.00
+     - +0.012
+     - 0
+     - clean
+     - 54,055
+     - 56.0%
+     - `run10_signoff.rst`

@@ -8,75 +8,69 @@ accumulates bin powers over 4 to 8,192 frames, flags bins that stand above the
 median of their history, and returns weighted band powers, flag masks and the
 spectrum over a 32-bit valid/ready link that also carries its configuration.
 
-![Routed design, run 7: Metal5 wiring over the six macro rows](runs/routed.png)
+![Routed block, run 9: macros tan, cell rows grey, TopMetal1 straps (VDD red, VSS blue) with Metal5 macro straps, signal pins green, supply taps black](runs/layout.png)
 
-The block is not signed off. The RTL is frozen at commit 3e314db. The layout
-of run 7 (commit ea50764) goes from synthesis to GDS with `make final`,
-and its sign-off run (run 8) passes 24 checks: the bench, gate-level
-simulation, coverage, mutants, equivalence with the synthesized netlist and
-the RTL, structure, crossings, grid, IR drop, power and the kit's main DRC
-rules among them, and no net breaks an antenna rule. Routed setup (-0.492 ns) and capture-mode hold
-(-0.261 ns) are open, as are slew, capacitance and fanout limits and the
-clock-pin slew, and a VDD to VSS short on TopMetal1 fails routing and LVS.
-The grid script has been fixed for the short since (commit b360ff6), and
-that commit's layout has not been built yet. Each miss is listed in
+The block is not signed off. Run 9 (commit 60f1a89) builds the layout from
+synthesis to GDS with `make final`, on the 4.12 mm2 outline, and its
+sign-off run (run 10) passes every timing item at every mode and corner
+(func setup +0.119 ns, worst hold +0.012 ns), routing, LVS, DRC of the
+kit's main rules, antenna, IR drop at full-load power, and all other checks
+but two, which stay open: slew and capacitance limits on 22 and 38 pins,
+and the clock-pin slew of 20 flops. Routing, LVS and slack failed in run 10
+only on run 8's pending rows, under which nothing failed any more; those
+rows are gone. The RTL is frozen at commit 3e314db, with one change since
+(commit f840df5, the band multiply in two stages). Each miss is listed in
 `signoff/pending`.
 
 ## Targets and results
 
 | Target | Required | Measured | Source | State |
 | --- | --- | --- | --- | --- |
-| dump interval, shortest dump | at most 1,030 core cycles | 1,024 | bench `+test=workload`, run 8 | met |
-| band packet after a dump's last sample | at most 1,200 core cycles | 878 | bench `+test=workload`, run 8 | met |
-| bench runs on RTL and on both netlists | all pass | bench 15 of 15; gatesim 22 of 22 | run 8 | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | run 8 | met |
-| line and branch coverage | 90% each | 9 of 9 items, with four written exclusions | run 8 | met |
-| logic cells | about 33,000 (planned) | 54,408 at `HISTORY_DEPTH` 9 | `make synth` at commit 3e314db | open, planned size corrected to about 54,000 |
-| routed setup slack, func, slow corner | at least 0 | -0.492 ns (band unit's multiply) | run 8 | open |
-| routed hold slack, every mode, both corners | at least 0 | func and shift -0.023 ns; capture -0.261 ns, removal -0.102 ns | run 8 | open |
-| static IR drop at full load, slow corner | at most 1.6% (sign-off) | passes at the command's run-average power | run 8 | met |
-| static IR drop at 1.25 times steady-state full load | at most 2% | 1.47% VDD, 1.45% VSS; maps in `runs/ir/` | `make ir-maps` on run 7 | met |
-| static IR drop in shift | at most 2% at 1.25 times the worst group's slot current | 0.82% | `make shift-ir` on run 7 | met |
-| idle power | at most 15% of full load | 14.3% (13.0 against 90.9 mW) | `make idle-power` on run 7 | met |
-| hold buffers | at most 10% of cell area | 1.96% (1,461 buffers) | `make check-hold` on run 7 | met |
-| utilization | 52% | 54.2% placed, 57.8% routed | run 7 | met at placement within 3 points |
-| outline | 1.4:1 | 2,312.16 by 1,651.86 um core | run 7 | met |
-| scan | 16 chains, lengths within 5% | 16 chains of 535 or 536 flops | run 7 | met |
-| shift simulation on the final netlist | every bit of every chain | passes; fails on chain 5 alone when it is cut | `make scan-shift` on run 7 | met |
-| clock-domain crossings | each listed | 12 of 12 | run 8 | met |
-| antenna | no net over the ratio | none | run 8 | met |
-| electrical limits | slew, capacitance, fanout | 34 slew, 62 capacitance and 16 fanout misses | run 8 | open |
-| clock checks | clock-pin slew 150 ps, port skew | clock-pin slew 421 ps on 43 ranking flops | run 8 | open |
-| routing | no short or open | one VDD to VSS short on TopMetal1 | run 8 | open, fixed in the grid script at b360ff6, not yet run |
-| LVS | clean | 15 of 16 items; the short above | run 8 | open, with the short |
-| DRC, the kit's main rules | clean | no marker | run 8 | met; the extra rules and density not run |
+| dump interval, shortest dump | at most 1,030 core cycles | 1,024 | bench `+test=workload`, run 10 | met |
+| band packet after a dump's last sample | at most 1,200 core cycles | 878 | bench `+test=workload`, run 10 | met |
+| bench runs on RTL and on both netlists | all pass | bench 15 of 15; gatesim 22 of 22 | run 10 | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | run 10 | met |
+| line and branch coverage | 90% each | 100% and 100%, with four written exclusions | run 10 | met |
+| logic cells | about 33,000 (planned) | 54,055 at `HISTORY_DEPTH` 9 | `make synth` at commit f840df5 | open, planned size corrected to about 54,000 |
+| routed setup slack, func, slow corner | at least 0 | +0.119 ns | run 10 | met |
+| routed hold and removal, every mode and corner | at least 0 | hold +0.012 ns (func, fast), capture removal +0.184 ns | run 10 | met |
+| static IR drop at full-load power, slow corner | at most 1.6% (sign-off) | 0.74% at 148.7 mW, the workload's full-load window | run 10 | met |
+| static IR drop at 1.25 times full load | at most 2% | 1.40%; maps in `runs/ir/` (run 7's) | `make ir-maps` on run 9 | met |
+| static IR drop in shift | at most 2% at 1.25 times the worst group's slot current | 0.72% | `make shift-ir` on run 9 | met |
+| idle power | at most 15% of full load | 14.3% | `make idle-power` on run 9 | met |
+| hold buffers | at most 10% of cell area | 2.03% (1,517 buffers) | `make check-hold` on run 9 | met |
+| utilization | 52% within 1 point at placement | 52.1% placed, 56.0% routed | run 9 | met |
+| outline | die area 4.0 to 4.2 mm2, 1.4:1 | 2,395.20 by 1,719.90 um, 4.12 mm2 | run 10 (goals) | met |
+| scan | 16 chains, lengths within 5% | 16 chains of 542 or 543 flops, none ending on a link flop | run 9 | met |
+| shift simulation on the final netlist | every bit of every chain | passes | `make scan-shift` on run 9 | met |
+| clock-domain crossings | each listed | 11 of 11 | run 10 | met |
+| antenna | no net over the ratio | none | run 10 | met |
+| routing and LVS | no short or open; LVS clean | clean (macros as black boxes) | run 10 | met |
+| DRC, the kit's main rules | clean | no marker | run 10 | met; the extra rules and density not run |
+| electrical limits | slew, capacitance, fanout | 22 slew and 38 capacitance misses at the slow corner, no fanout miss | run 10 | open |
+| clock-pin slew | 150 ps at the typical corner | 341 ps, 20 flops over | run 10 | open |
 
 Figures from runs are recorded in `runs/runs.rst`, with a record of each run
 that decided something. `runs/signoff.csv` is written by `signoff run
---record` and holds the figures of run 8, which the command's `record` check
-compares. The pictures in `runs/ir/` are written by `make ir-maps` on run 7's
-database.
+--record` and holds the figures of run 10. The pictures in `runs/ir/` are
+run 7's; run 9's figures come from the same scripts.
 
 ### Closed and open
 
-Closed: the bench and gate-level runs, coverage, mutants, equivalence,
-crossings, antennas, the power grid and IR drop (the command's and the
-project's own, at full load and in shift), idle power, hold-buffer area,
-scan balance and the shift flush, and the kit's main DRC rules.
+Closed since run 8: routed setup (the band multiply in two stages), hold
+and removal in every mode (fresh extraction between the ECO's passes, the
+link test clock aimed at the core flops' mean, reset ports delayed against
+the tree), the TopMetal1 short (routing and LVS), clock fanout, and the
+outline goal. Also closed: the bench and gate-level runs, coverage,
+mutants, equivalence, crossings, antennas, the power grid and IR drop,
+idle power, hold-buffer area, the scan flush and the kit's main DRC rules.
 
 Open, each with its figure in `signoff/pending`:
 
-* Routed setup: the band unit's 48 by 8 multiply sits in one stage behind a
-  byte multiplexer and misses by 0.49 ns. Splitting it over two stages is an
-  RTL change after the freeze, with run 8 as its reason.
-* Hold: capture-mode hold on the command inputs (-0.261 ns) and removal on the
-  reset ports, which the ECO's capture pass estimated on stale parasitics,
-  and one func and shift hold path of -0.023 ns.
-* Slew and capacitance on the enables of the clock gates that the scan
-  regrouping copies, clock-pin slew behind them, and fanout 32 at the top of
-  two gated trees.
-* The TopMetal1 short of run 7's grid, fixed in the grid script and not yet
-  built.
+* Slew and capacitance on nets that the post-route repair built or sized on
+  wire-load estimates: long macro address nets and flop outputs over 300 fF.
+* Clock-pin slew on 20 flops whose leaf clock buffers were legalized beyond
+  a macro row.
 * The cell count, above the plan's 33,000.
 
 ## Layout of the repository
