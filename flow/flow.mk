@@ -16,6 +16,7 @@ SCAN_ODB := $(BUILD_DIR)/scan/$(BLOCK).odb
 CTS_ODB := $(BUILD_DIR)/cts/$(BLOCK).odb
 ROUTED_ODB := $(BUILD_DIR)/route/$(BLOCK).odb
 ECO_ODB := $(BUILD_DIR)/eco/$(BLOCK).odb
+ELECTRICAL_ODB := $(BUILD_DIR)/electrical/$(BLOCK).odb
 FINAL_ODB := $(BUILD_DIR)/final/$(BLOCK).odb
 FINAL_GDS := $(BUILD_DIR)/final/$(BLOCK).gds
 
@@ -27,7 +28,7 @@ TOOLS = $(shell yosys -V) $(shell openroad -version)
 # without them until then.
 CHECK_FLOORPLAN := openroad -exit -no_init -no_splash -python scripts/check_floorplan.py --allow-unstitched
 
-.PHONY: synth floorplan pdn place_global place scan cts route eco final scan-shift reports ci-flow FORCE
+.PHONY: synth floorplan pdn place_global place scan cts route eco electrical final scan-shift reports ci-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
@@ -115,6 +116,21 @@ $(ECO_ODB): $(BUILD_DIR)/eco/inputs
 	    $(OPENROAD) -log $(LOG_DIR)/eco.second.log flow/eco.tcl
 	ECO_PASS=capture ECO_LABEL=capture ECO_INPUT=$(ECO_FILE).second.odb ECO_SPEF=$(ECO_FILE).func.spef ECO_OUTPUT=$(ECO_ODB) ECO_ROUTE=1 \
 	    $(OPENROAD) -log $(LOG_DIR)/eco.capture.log flow/eco.tcl
+
+# Buffers for the slew, capacitance and clock-pin slew misses that the
+# ECO's repair left, found on an extraction of its result. Run 11 took them
+# into the final stage and lost hold by 0.21 ns on the paths that the
+# buffers sped up, so the stage stands apart and the final stage reads the
+# ECO's database.
+electrical: $(ELECTRICAL_ODB)
+
+$(BUILD_DIR)/electrical/inputs: $(ECO_ODB) FORCE
+	$(call hash_inputs,$(ECO_ODB) flow/electrical.tcl flow/extract.tcl $(SETUP_FILES) $(CONSTRAINTS))
+
+$(ELECTRICAL_ODB): $(BUILD_DIR)/electrical/inputs
+	EXTRACT_STAGE=eco EXTRACT_SPEF=$(BUILD_DIR)/electrical/$(BLOCK).spef \
+	    $(OPENROAD) -log $(LOG_DIR)/extract.electrical.log flow/extract.tcl
+	$(OPENROAD) -log $(LOG_DIR)/electrical.log flow/electrical.tcl
 
 $(BUILD_DIR)/final/inputs: $(ECO_ODB) FORCE
 	$(call hash_inputs,$(ECO_ODB) flow/final.tcl flow/timing.tcl $(SETUP_FILES) $(CONSTRAINTS))

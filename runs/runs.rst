@@ -133,3 +133,14 @@ hold slack over every mode and corner.
      - 54,055
      - 56.0%
      - `run10_signoff.rst`
+   * - 11
+     - 60f1a89 and ``flow/electrical.tcl``
+     - GDS, trial on run 9's ECO database
+     - +0.001
+     - 0.00
+     - -0.207
+     - 0
+     - not run
+     - 54,055
+     - 56.0%
+     - `run11_electrical_buffers.rst`

@@ -71,6 +71,9 @@ Open, each with its figure in `signoff/pending`:
   wire-load estimates: long macro address nets and flop outputs over 300 fF.
 * Clock-pin slew on 20 flops whose leaf clock buffers were legalized beyond
   a macro row.
+* Run 11 buffered both after the ECO (`make electrical`) and cleared the
+  slew and capacitance misses, but lost hold by 0.207 ns and broke the
+  fanout limit on 10 pins, so it was not taken (`runs/run11_electrical_buffers.rst`).
 * The cell count, above the plan's 33,000.
 
 ## Layout of the repository
@@ -118,7 +121,8 @@ Other targets:
 | Target | What it does |
 | --- | --- |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement, each saving a database under `build/greylock_dbe/` |
-| `make final` | scan stitching, clock tree, global routing with repair, detailed routing, the two-pass ECO, antenna repair, fill, extraction, the final netlist, SPEF and GDS |
+| `make final` | scan stitching, clock tree, global routing with repair, detailed routing, the post-route ECO (func pass and route, a second extraction, a second func pass and the capture pass), antenna repair, fill, extraction, the final netlist, SPEF and GDS |
+| `make electrical` | buffers for the slew, capacitance and clock-pin slew misses found on an extraction of the ECO's result, then a route; kept out of `make final` since run 11, where it broke hold |
 | `make scan-shift` | the shift flush through all 16 chains on the final netlist |
 | `make check-hold` | the hold-buffer area against 10% of the cell area |
 | `make idle-power` | standard-cell idle power against 15% of full load |
