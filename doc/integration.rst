@@ -250,9 +250,9 @@ the chip's GDS.
 Figures
 -------
 
-The figures below are from run 7 (the layout of commit ea50764), its
-sign-off run 8, and the project's scripts on run 7's database. Refresh
-this section when a later layout replaces run 7.
+The figures below are from run 9 (the layout of commit 60f1a89), its
+sign-off run 10, and the project's scripts on run 9's database. Refresh
+this section when a later layout replaces run 9.
 
 Outline
 ~~~~~~~
@@ -260,20 +260,21 @@ Outline
 ==============================  ========================================  ==========================
 Figure                          Value                                     Source
 ==============================  ========================================  ==========================
-die                             2,352.48 by 1,689.66 um                   run 7
-core                            2,312.16 by 1,651.86 um from (20.16,      run 7
+die                             2,395.20 by 1,719.90 um                   run 9
+core                            2,354.88 by 1,682.10 um from (20.16,      run 9
                                 18.90) um
-west pins, Metal3               y from 1,218.0 to 1,260.0 um              run 7, ``pin_order.txt``
-east pins, Metal3               y from 243.6 to 422.1 um                  run 7, ``pin_order.txt``
-south pins, Metal2              x from 1,073.76 to 1,224.96 um            run 7, ``pin_order.txt``
+west pins, Metal3               y from 1,234.8 to 1,274.7 um              run 9, ``pin_order.txt``
+east pins, Metal3               y from 243.6 to 432.6 um                  run 9, ``pin_order.txt``
+south pins, Metal2              x from 1,073.76 to 1,224.96 um            run 9, ``pin_order.txt``
 ==============================  ========================================  ==========================
 
 Supply taps
 ~~~~~~~~~~~
 
-Each range carries a pin at the north edge (y from 1,679.66 to 1,689.66 um)
+Each range carries a pin at the north edge (y from 1,709.9 to 1,719.9 um)
 and at the south edge (y from 0 to 10 um), 20 um wide on TopMetal1
-(run 7).
+(run 9). Note that the two easternmost ranges are only 10 um apart, where
+the other pairs have 25 um between them.
 
 =====  =====================  ===========
 Rail   x range (um)           Centre (um)
@@ -282,40 +283,50 @@ VSS    37.66 to 57.66         47.66
 VDD    82.66 to 102.66        92.66
 VSS    577.66 to 597.66       587.66
 VDD    622.66 to 642.66       632.66
-VDD    1,162.66 to 1,182.66   1,172.66
 VSS    1,207.66 to 1,227.66   1,217.66
-VDD    1,702.66 to 1,722.66   1,712.66
+VDD    1,252.66 to 1,272.66   1,262.66
 VSS    1,747.66 to 1,767.66   1,757.66
-VDD    2,242.66 to 2,262.66   2,252.66
+VDD    1,792.66 to 1,812.66   1,802.66
 VSS    2,287.66 to 2,307.66   2,297.66
+VDD    2,317.66 to 2,337.66   2,327.66
 =====  =====================  ===========
 
 Supply current and drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 At the slow corner (1.08 V), with the rails fed at their 20 pins. The block's
-drop is from ``make ir-maps`` and ``make shift-ir`` on run 7. The currents
-are the power of those runs over 1.08 V, shared evenly over ten pins a rail.
+drop is from ``make ir-maps`` and ``make shift-ir`` on run 9. Full-load
+power is read in the workload's full-load window, 2,048 ``core_clk`` cycles
+with a sample in every cycle, and shift power over the worst group's 15 ns
+slots. The currents are the power of those runs over 1.08 V, shared evenly
+over ten pins a rail.
 
 =====================================  ==================  ==================
 Figure                                 Full load           Shift, worst group
 =====================================  ==================  ==================
-power, steady state                    146.3 mW            24.8 mW (group 0)
-current per rail                       135 mA              23.0 mA
-current per pin                        13.5 mA             2.3 mA
-current per pin at 1.25 times          16.9 mA             2.9 mA
-block drop at 1.25 times, VDD          1.47% (15.8 mV)     0.75% (8.1 mV)
-block drop at 1.25 times, VSS          1.45% (15.7 mV)     0.82% (8.9 mV)
-share of the 2% that the block uses    73% VDD, 73% VSS    38% VDD, 41% VSS
-left to the chip, VDD                  0.53% (5.8 mV)      1.25% (13.5 mV)
-left to the chip, VSS                  0.55% (5.9 mV)      1.18% (12.8 mV)
+power in the window                    147.8 mW            24.8 mW (group 0)
+current per rail                       137 mA              23.0 mA
+current per pin                        13.7 mA             2.3 mA
+current per pin at 1.25 times          17.1 mA             2.9 mA
+block drop at 1.25 times, VDD          1.40% (15.1 mV)     0.72% (7.7 mV)
+block drop at 1.25 times, VSS          1.38% (14.9 mV)     0.71% (7.7 mV)
+share of the 2% that the block uses    70% VDD, 69% VSS    36% VDD, 35% VSS
+left to the chip, VDD                  0.60% (6.5 mV)      1.28% (13.9 mV)
+left to the chip, VSS                  0.62% (6.7 mV)      1.29% (13.9 mV)
 =====================================  ==================  ==================
+
+The sign-off command reads 148.7 mW in the workload's full-load window
+(run 10, 52,331 to 67,691 ns of its bench run). That is 0.7% above the
+figure in the table and raises the current per pin by about 0.1 mA. Its own
+static analysis gives 0.74% on VDD and 0.72% on VSS at that power, below
+the 1.12% that ``make ir-maps`` gives at full load without the factor of
+1.25, so the table keeps the larger figures.
 
 Clocks
 ~~~~~~
 
 Insertion delay in ns from the clock pin, written by ``make views`` on run
-7 (``clocks.txt``). The mean is over the flops that the clock reaches
+9 (``clocks.txt``). The mean is over the flops that the clock reaches
 directly and is the reference of the port budgets. The range covers all
 clocked pins, the SRAM clock pins included. Skew is the worst between the
 launching and capturing clock pins of one path, with the clock uncertainty
@@ -324,42 +335,41 @@ included, as ``report_clock_skew`` gives it.
 =======  ========  ============  ======  ==============  ======
 Mode     Corner    Clock         Mean    Range           Skew
 =======  ========  ============  ======  ==============  ======
-func     slow      core_clk      2.58    1.49 to 3.42    2.17
-func     slow      link_clk      1.32    0.61 to 1.42    1.23
-func     fast      core_clk      1.15    0.65 to 1.65    1.09
-func     fast      link_clk      0.54    0.24 to 0.60    0.84
-shift    slow      core_clk      2.89    1.49 to 3.42    1.48  
-shift    fast      core_clk      1.30    0.65 to 1.65    0.80  
-capture  slow      core_clk      2.60    1.49 to 3.42    2.17
-capture  fast      core_clk      1.15    0.65 to 1.65    1.09
+func     slow      core_clk      2.80    1.60 to 4.06    2.43
+func     slow      link_clk      1.33    0.63 to 1.44    1.17
+func     fast      core_clk      1.23    0.71 to 1.85    1.24
+func     fast      link_clk      0.54    0.24 to 0.60    0.80
+shift    slow      core_clk      3.07    1.60 to 4.06    1.91
+shift    fast      core_clk      1.38    0.71 to 1.85    0.97
+capture  slow      core_clk      2.81    1.60 to 4.06    2.43
+capture  fast      core_clk      1.24    0.71 to 1.85    1.24
 =======  ========  ============  ======  ==============  ======
 
 In shift the mean is that of the flops on ``core_clk`` itself (the reset
 synchronizers and the phase counter), the range takes ``core_clk`` through
 the root gates to all groups, and the skew is the largest of the four
-group clocks. Run 8 passed the sign-off command's port skew check in all
-modes.
+group clocks (``shift_clk1`` at both corners). Run 10 passed the sign-off
+command's port skew check in all modes at all three corners.
 
 Open items
 ~~~~~~~~~~
 
-The block is not signed off. These items stand open in run 8 and are
-listed with their figures in the project's pending list.
+The block is not signed off. Run 10 found no short, open or LVS mismatch,
+with the kit's SRAM macros taken as black boxes, and met every setup, hold,
+recovery and removal check in all modes at all three corners. The first two
+items below stand open in run 10 and are listed with their figures in the
+project's pending list.
 
 ==================================  ==========================================================
 Item                                Figure
 ==================================  ==========================================================
-func setup, slow corner             -0.492 ns, the band unit's 48 by 8 multiply (run 8)
-func and shift hold, fast corner    -0.023 ns, one ranking register (run 8)
-capture hold on the command inputs  -0.261 ns (run 8)
-capture removal on the reset ports  -0.102 ns (run 8)
-slew, capacitance and fanout        34 slew, 62 capacitance and 16 fanout misses (run 8)
-clock-pin slew                      421 ps on 43 ranking flops against 150 ps (run 8)
-VDD to VSS short on TopMetal1       at (2,305.85, 1,039.50) um on the easternmost VSS tapped
-                                    strap (run 8). The grid script is fixed and not yet built,
-                                    and the fix can move the tapped x ranges.
-LVS                                 fails on the same short (run 8)
-kit's extra DRC rules and density   not run
+slew and capacitance                22 slew misses at the slow corner (worst 0.94 ns on a
+                                    history macro's address pin against 0.595 ns) and one at
+                                    the typical corner, 38 capacitance misses (worst 400 fF
+                                    against 300 fF), no fanout miss (run 10)
+clock-pin slew                      341 ps on 20 flops against 150 ps at the typical corner
+                                    (run 10)
+kit's extra DRC rules and density   not run (run 10)
 current share of each supply pin    not measured, the even share is assumed
 ==================================  ==========================================================
 
@@ -367,15 +377,21 @@ Port hold without the assumed drivers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block's constraints drive each input with a ``sg13g2_buf_4``, and
-part of the hold margin at the ports rests on that driver's delay. Read with
-the hand-off constraints, which leave the drivers out, the worst hold slack
-at the slow corner moves to the command inputs as follows (``make views`` on
-run 7, logic netlist and slow SPEF). The chip's input drivers decide the
-real figure.
+part of the hold margin at the ports rests on that driver's delay. The
+table gives the worst hold slack from an input port at the slow corner,
+read with the hand-off constraints, which leave the drivers out, and again
+with the drivers put back (OpenSTA on run 9's logic netlist and slow SPEF).
+The chip's input drivers decide the real figure.
 
-=======  ================================  =======================
-Mode     With the drivers (run 7 flow)     Without the drivers
-=======  ================================  =======================
-shift    +0.056 ns                         -0.012 ns
-capture  -0.261 ns                         -0.295 ns
-=======  ================================  =======================
+=======  ================================  =========================
+Mode     With the drivers (run 9)          Without the drivers
+=======  ================================  =========================
+shift    +0.651 ns (``tlm_ready``)         +0.335 ns (``tlm_ready``)
+capture  +0.123 ns (``tlm_ready``)         +0.096 ns (``tlm_ready``)
+=======  ================================  =========================
+
+The command inputs, which set the worst figure in run 7, keep +0.579 ns in
+shift and +0.341 ns in capture without the drivers. In func at the fast
+corner the hand-off constraints read -0.002 ns from ``scan_in[12]`` into
+``u_band/band_sums[531]``, where the flow and run 10 read +0.012 ns. Only
+1 ps of that difference comes from the drivers.

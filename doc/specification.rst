@@ -511,8 +511,10 @@ from their pins on average in run 7, and the two longest nets broke the
 macros' slew limit at the typical and fast corners. The flow therefore sets
 each tie that drives a macro pin beside its pin, just outside the halo,
 after global placement, and sets any tie that has moved more than 20 um
-from its load beside it again after the clock tree. The second holds: the
-ties on other pins end within 19 um of them (run 9). The first does not:
+from its load beside it again after the clock tree. In run 9 the ties on
+flop reset pins end 6 um from them on average (100 um at most), and those on
+other pins within 19 um, where the root gates' ties had drifted 870 um in
+run 7. The ties on macro pins do not stay beside them:
 legalization leaves the macro pins' ties 91 um from their pins on average
 and 572 um at most (run 9, against 89 and 688 um in run 7). Their nets no
 longer break the macros' slew limits at any corner (run 10), and the

@@ -69,3 +69,30 @@ Check                               Figure          Limit       State
 ``make ir-maps`` (1.25 x full load) 1.40%           2%          pass
 ``make xcheck``                     pass            pass        pass
 ==================================  ==============  ==========  ======
+
+Shift hold by group at the fast corner (``make shift-hold-groups`` on run 9's
+database, minimum-capacitance extraction). The scan paths stay within their
+group, and no chain passes from one group to another:
+
+=======  ===========================  ===============================
+Group    Worst, all data pins (ns)    Worst, scan inputs alone (ns)
+=======  ===========================  ===============================
+0 to 0   +0.026                       +0.054
+1 to 1   +0.052                       +0.052
+2 to 2   +0.050                       +0.054
+3 to 3   +0.054                       +0.054
+others   +15.06 or more               no path
+=======  ===========================  ===============================
+
+Between groups the worst hold is +15.06 ns, one 15 ns slot apart, so the
+staggered root gates leave no shift hold risk between groups in this layout.
+
+Tie cells (``make tie-report`` on run 9): 10,450 ties, 7,858 of them on reset
+pins of flops without a reset, 2,523 on macro pins, 65 on other pins and 4 on
+lockup latches. Ties on macro pins lie 91 um from them on average and 572 um
+at most, ties on flop reset pins 6 um on average and 100 um at most, and
+ties on other pins (the root clock gates' test enables among them) within
+19 um.
+
+``make views`` on run 9 built every view and read each back; its
+``arcs.txt`` shows all 24 model arcs within 1 ps of the block's own timing.
