@@ -35,7 +35,7 @@ rows are gone. The RTL is frozen at commit 3e314db, with one change since
 | routed setup slack, func, slow corner | at least 0 | +0.119 ns | run 10 | met |
 | routed hold and removal, every mode and corner | at least 0 | hold +0.012 ns (func, fast), capture removal +0.184 ns | run 10 | met |
 | static IR drop at full-load power, slow corner | at most 1.6% (sign-off) | 0.74% at 148.7 mW, the workload's full-load window | run 10 | met |
-| static IR drop at 1.25 times full load | at most 2% | 1.40%; maps in `runs/ir/` (run 7's) | `make ir-maps` on run 9 | met |
+| static IR drop at 1.25 times full load | at most 2% | 1.40% VDD, 1.38% VSS; maps in `runs/ir/` | `make ir-maps` on run 9 | met |
 | static IR drop in shift | at most 2% at 1.25 times the worst group's slot current | 0.72% | `make shift-ir` on run 9 | met |
 | idle power | at most 15% of full load | 14.3% | `make idle-power` on run 9 | met |
 | hold buffers | at most 10% of cell area | 2.03% (1,517 buffers) | `make check-hold` on run 9 | met |
@@ -53,7 +53,7 @@ rows are gone. The RTL is frozen at commit 3e314db, with one change since
 Figures from runs are recorded in `runs/runs.rst`, with a record of each run
 that decided something. `runs/signoff.csv` is written by `signoff run
 --record` and holds the figures of run 10. The pictures in `runs/ir/` are
-run 7's; run 9's figures come from the same scripts.
+written by `make ir-maps` on run 9's database.
 
 ### Closed and open
 
