@@ -35,7 +35,7 @@ File                                Content
 ``greylock_dbe.physical.v``         netlist with all cells, fill included, and supply connections
 ``greylock_dbe.slow.spef``          parasitics at the slow corner's wire model
 ``greylock_dbe.fast.spef``          parasitics at the fast corner's wire model
-``greylock_dbe.MODE.sdc``           the block's constraints of mode ``func``, ``shift`` or ``capture``
+``greylock_dbe.MODE.CORNER.sdc``    constraints of each mode at the ``slow`` and ``fast`` corner
 ``greylock_dbe.MODE.CORNER.lib``    timing model of each mode at the ``slow`` and ``fast`` corner
 ``chains.txt``                      scan chains in order, with the tester's timing in shift
 ``pin_order.txt``                   all pins, edge by edge, with layer, centre and width
@@ -141,16 +141,19 @@ In func the two resets are bounded to 7.5 ns from the pin, clock latency
 ignored, and have no hold check. The paths between ``core_clk`` and
 ``link_clk`` inside the block are bounded the same way. A chip-level timing
 run takes the block's clocks, case analysis and exceptions from
-``greylock_dbe.MODE.sdc``, and the port delays, loads and reference pins in
-it describe the block's boundary only. The driver on each input is left out
-of these files, because the chip's driver takes its place.
+``greylock_dbe.MODE.CORNER.sdc``, and the port delays, loads and reference
+pins in it describe the block's boundary only. Use the file of the corner
+that you time, because the reference pin of each budget is the flop nearest
+the mean clock arrival at that corner and is a different flop at the slow
+and fast corners. The driver on each input is left out of these files,
+because the chip's driver takes its place.
 
 Timing models
 ~~~~~~~~~~~~~
 
 Each model is written by OpenSTA from the routed database with that
-corner's SPEF and the mode's constraints, in a session with one corner
-loaded. Note the following before you use them:
+corner's SPEF and constraints, in a session with one corner loaded. Note
+the following before you use them:
 
 * The arcs carry no on-chip variation. Apply your derate to the block's
   cell as to any other (the block is timed with 5%, early 0.95 and late
@@ -392,6 +395,6 @@ capture  +0.123 ns (``tlm_ready``)         +0.096 ns (``tlm_ready``)
 
 The command inputs, which set the worst figure in run 7, keep +0.579 ns in
 shift and +0.341 ns in capture without the drivers. In func at the fast
-corner the hand-off constraints read -0.002 ns from ``scan_in[12]`` into
-``u_band/band_sums[531]``, where the flow and run 10 read +0.012 ns. Only
-1 ps of that difference comes from the drivers.
+corner the hand-off constraints of that corner read +0.012 ns from
+``scan_in[12]`` into ``u_band/band_sums[531]`` (run 9), the same figure as
+the flow and run 10.

@@ -54,7 +54,7 @@ foreach port [get_ports *] {
 # The clocks are propagated, so that the model's clock tree arcs give the
 # insertion delay as the chip will see it. The shift models have no group
 # clocks.
-set in [open $out_dir/$design.$mode.sdc]
+set in [open $out_dir/$design.$mode.$corner.sdc]
 foreach line [split [read $in] \n] {
     if {$mode eq "shift" && [string match "*shift_clk*" $line]} continue
     if {[regexp {^(create_clock|set_load|set_propagated_clock) } $line]} {

@@ -12,14 +12,16 @@ proc read_file {path} {
 }
 
 # Shift timing from the block's shift constraints
-set sdc [read_file $out_dir/$design.shift.sdc]
+# The tester's times do not depend on the corner, so the slow corner's file
+# is read.
+set sdc [read_file $out_dir/$design.shift.slow.sdc]
 if {![regexp {create_clock -name core_clk -period ([0-9.]+)} $sdc -> period]} {
-    error "no core_clk period in $design.shift.sdc"
+    error "no core_clk period in $design.shift.slow.sdc"
 }
 set rises {}
 for {set group 0} {$group < 4} {incr group} {
     if {![regexp "create_generated_clock -name shift_clk$group \[^\\n\]*-edges \\{(\\d+) \\d+ (\\d+)\\}" $sdc -> first next]} {
-        error "no shift_clk$group in $design.shift.sdc"
+        error "no shift_clk$group in $design.shift.slow.sdc"
     }
     lappend rises [expr {($first - 1) * $period / 2}]
     set frame [expr {($next - $first) * $period / 2}]
@@ -37,7 +39,7 @@ foreach {name command side port} {
         }
     }
     if {![info exists $name]} {
-        error "no $command $side on $port in $design.shift.sdc"
+        error "no $command $side on $port in $design.shift.slow.sdc"
     }
 }
 

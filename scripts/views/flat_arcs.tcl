@@ -13,7 +13,7 @@ puts "views: block arcs in $mode at the $corner corner"
 # Delays with a reference pin cannot be unset safely, so the measured
 # delays are set on a copy that has none. The group clocks are left out
 # in shift, as in the shift models.
-set in [open $out_dir/$design.$mode.sdc]
+set in [open $out_dir/$design.$mode.$corner.sdc]
 set kept {}
 foreach line [split [read $in] \n] {
     if {[regexp {^set_(input|output)_delay } $line]} continue

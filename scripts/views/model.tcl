@@ -15,9 +15,9 @@ puts "views: model $library"
 read_kit $corner
 read_db $final_dir/$design.odb
 read_spef $final_dir/$design.[expr {$corner eq "slow" ? "max" : "min"}].spef
-set unmatched [read_constraints $out_dir/$design.$mode.sdc]
+set unmatched [read_constraints $out_dir/$design.$mode.$corner.sdc]
 if {[llength $unmatched]} {
-    error "$design.$mode.sdc names objects that the final database lacks"
+    error "$design.$mode.$corner.sdc names objects that the final database lacks"
 }
 
 # Unload the outputs

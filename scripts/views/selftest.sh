@@ -50,13 +50,13 @@ expect_failure netlist env NETLIST="$work/$design.v" REPORT="$work/yosys.txt" \
 # Parasitics that name a net the netlist lacks
 echo "selftest: slow SPEF with the net scan_out_0 renamed"
 sed 's/scan_out_0\b/scan_out_zero/g' "$VIEWS_OUT/$design.slow.spef" > "$work/$design.slow.spef"
-expect_failure spef env MODE=func CORNER=slow NETLIST="$VIEWS_OUT/$design.v" SDC="$VIEWS_OUT/$design.func.sdc" \
+expect_failure spef env MODE=func CORNER=slow NETLIST="$VIEWS_OUT/$design.v" SDC="$VIEWS_OUT/$design.func.slow.sdc" \
     SPEF="$work/$design.slow.spef" sta -no_init -no_splash -exit $views/check_netlist.tcl
 
 # Constraints that name a port the block lacks
-echo "selftest: func constraints with adc_valid renamed"
-sed 's/{adc_valid}/{adc_ready}/' "$VIEWS_OUT/$design.func.sdc" > "$work/$design.func.sdc"
-expect_failure sdc env MODE=func CORNER=slow NETLIST="$VIEWS_OUT/$design.v" SDC="$work/$design.func.sdc" \
+echo "selftest: func constraints at the slow corner with adc_valid renamed"
+sed 's/{adc_valid}/{adc_ready}/' "$VIEWS_OUT/$design.func.slow.sdc" > "$work/$design.func.slow.sdc"
+expect_failure sdc env MODE=func CORNER=slow NETLIST="$VIEWS_OUT/$design.v" SDC="$work/$design.func.slow.sdc" \
     sta -no_init -no_splash -exit $views/check_netlist.tcl
 
 if [ $failed -eq 0 ]; then

@@ -22,19 +22,23 @@ define views_run
 endef
 
 VIEWS_ODB := $(VIEWS_FINAL)/$(BLOCK).odb
-VIEWS_SDCS := $(VIEWS_MODES:%=$(VIEWS_OUT)/$(BLOCK).%.sdc)
 VIEWS_CASES := $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(mode).%))
+VIEWS_SDCS := $(VIEWS_CASES:%=$(VIEWS_OUT)/$(BLOCK).%.sdc)
 VIEWS_LIBS := $(VIEWS_CASES:%=$(VIEWS_OUT)/$(BLOCK).%.lib)
 VIEWS_SPEFS := $(VIEWS_CORNERS:%=$(VIEWS_OUT)/$(BLOCK).%.spef)
 VIEWS_BLOCK := $(VIEWS_WORK)/block_views.done
 VIEWS_CHECKS := $(VIEWS_WORK)/check.gds.done $(VIEWS_WORK)/check.lef.done \
 	$(VIEWS_WORK)/check.yosys.logic.done $(VIEWS_WORK)/check.yosys.physical.done \
-	$(VIEWS_MODES:%=$(VIEWS_WORK)/check.sta.%.slow.done) $(VIEWS_WORK)/check.sta.func.fast.done
+	$(VIEWS_CASES:%=$(VIEWS_WORK)/check.sta.%.done)
 VIEWS_ARCS := $(VIEWS_CASES:%=$(VIEWS_WORK)/arcs.%.txt)
 
 .PHONY: views views-selftest
 
-views: $(VIEWS_OUT)/chains.txt $(VIEWS_CHECKS)
+# Every view, read back
+# Constraints written one file per mode by an earlier hand-off are removed,
+# because they hold the slow corner's reference pins at both corners.
+views: $(VIEWS_SDCS) $(VIEWS_OUT)/chains.txt $(VIEWS_CHECKS)
+	@rm -f $(VIEWS_MODES:%=$(VIEWS_OUT)/$(BLOCK).%.sdc)
 	@echo "views: every view read back; in $(VIEWS_OUT)"
 
 # The final stage writes both wire corners' SPEF with its database
@@ -55,9 +59,14 @@ $(VIEWS_OUT)/$(BLOCK).fast.spef: $(VIEWS_FINAL)/$(BLOCK).min.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Constraints of each mode, with every reference pin resolved
-$(VIEWS_OUT)/$(BLOCK).%.sdc: constraints/%.sdc $(VIEWS_ODB) $(VIEWS_FINAL)/$(BLOCK).max.spef $(VIEWS_DIR)/constraints.tcl $(SETUP_FILES)
-	$(call views_run,constraints.$*,MODE=$* $(VIEWS_OPENROAD) $(VIEWS_DIR)/constraints.tcl)
+# Constraints of each mode and corner, with the corner's own reference pins
+$(VIEWS_OUT)/$(BLOCK).%.slow.sdc: constraints/%.sdc $(VIEWS_ODB) $(VIEWS_FINAL)/$(BLOCK).max.spef $(VIEWS_DIR)/constraints.tcl \
+		$(SETUP_FILES)
+	$(call views_run,constraints.$*.slow,MODE=$* CORNER=slow $(VIEWS_OPENROAD) $(VIEWS_DIR)/constraints.tcl)
+
+$(VIEWS_OUT)/$(BLOCK).%.fast.sdc: constraints/%.sdc $(VIEWS_ODB) $(VIEWS_FINAL)/$(BLOCK).min.spef $(VIEWS_DIR)/constraints.tcl \
+		$(SETUP_FILES)
+	$(call views_run,constraints.$*.fast,MODE=$* CORNER=fast $(VIEWS_OPENROAD) $(VIEWS_DIR)/constraints.tcl)
 
 # Abstract, netlists, pin order and traced chains
 $(VIEWS_BLOCK): $(VIEWS_ODB) $(VIEWS_DIR)/block_views.tcl $(SETUP_FILES)
@@ -65,11 +74,11 @@ $(VIEWS_BLOCK): $(VIEWS_ODB) $(VIEWS_DIR)/block_views.tcl $(SETUP_FILES)
 	@touch $@
 
 # One timing model per mode and corner, each in a session of its own
-$(VIEWS_LIBS): $(VIEWS_OUT)/$(BLOCK).%.lib: $(VIEWS_SDCS) $(VIEWS_ODB) $(VIEWS_DIR)/model.tcl $(SETUP_FILES)
+$(VIEWS_LIBS): $(VIEWS_OUT)/$(BLOCK).%.lib: $(VIEWS_OUT)/$(BLOCK).%.sdc $(VIEWS_ODB) $(VIEWS_DIR)/model.tcl $(SETUP_FILES)
 	$(call views_run,model.$*,MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) $(VIEWS_OPENROAD) $(VIEWS_DIR)/model.tcl)
 
 # Arcs of the block, then of its model, compared
-$(VIEWS_WORK)/arcs.%.block.txt: $(VIEWS_SDCS) $(VIEWS_SPEFS) $(VIEWS_ODB) $(VIEWS_DIR)/flat_arcs.tcl $(VIEWS_DIR)/arcs.tcl \
+$(VIEWS_WORK)/arcs.%.block.txt: $(VIEWS_OUT)/$(BLOCK).%.sdc $(VIEWS_SPEFS) $(VIEWS_ODB) $(VIEWS_DIR)/flat_arcs.tcl $(VIEWS_DIR)/arcs.tcl \
 		$(SETUP_FILES)
 	$(call views_run,block_arcs.$*,MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) $(VIEWS_OPENROAD) $(VIEWS_DIR)/flat_arcs.tcl)
 
@@ -77,7 +86,7 @@ $(VIEWS_ARCS): $(VIEWS_WORK)/arcs.%.txt: $(VIEWS_OUT)/$(BLOCK).%.lib $(VIEWS_WOR
 	$(call views_run,check_model.$*,MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) MODEL=$< $(VIEWS_STA) $(VIEWS_DIR)/check_model.tcl)
 
 # Chain file, clock table and arc table
-$(VIEWS_OUT)/chains.txt: $(VIEWS_ARCS) $(VIEWS_BLOCK) $(VIEWS_DIR)/finish.tcl
+$(VIEWS_OUT)/chains.txt: $(VIEWS_ARCS) $(VIEWS_BLOCK) $(VIEWS_OUT)/$(BLOCK).shift.slow.sdc $(VIEWS_DIR)/finish.tcl
 	$(call views_run,finish,$(VIEWS_ENV) tclsh $(VIEWS_DIR)/finish.tcl)
 
 # Read each view back with the tool that takes it
@@ -98,9 +107,9 @@ $(VIEWS_WORK)/check.yosys.physical.done: $(VIEWS_BLOCK) $(VIEWS_DIR)/check_netli
 	    REPORT=$(VIEWS_WORK)/yosys.physical.txt yosys -q -c $(VIEWS_DIR)/check_netlist.ys.tcl)
 	@touch $@
 
-$(VIEWS_WORK)/check.sta.%.done: $(VIEWS_SDCS) $(VIEWS_SPEFS) $(VIEWS_BLOCK) $(VIEWS_DIR)/check_netlist.tcl
+$(VIEWS_WORK)/check.sta.%.done: $(VIEWS_OUT)/$(BLOCK).%.sdc $(VIEWS_SPEFS) $(VIEWS_BLOCK) $(VIEWS_DIR)/check_netlist.tcl
 	$(call views_run,check_sta.$*,MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) NETLIST=$(VIEWS_OUT)/$(BLOCK).v \
-	    SDC=$(VIEWS_OUT)/$(BLOCK).$(basename $*).sdc SPEF=$(VIEWS_OUT)/$(BLOCK)$(suffix $*).spef $(VIEWS_STA) $(VIEWS_DIR)/check_netlist.tcl)
+	    SDC=$(VIEWS_OUT)/$(BLOCK).$*.sdc SPEF=$(VIEWS_OUT)/$(BLOCK)$(suffix $*).spef $(VIEWS_STA) $(VIEWS_DIR)/check_netlist.tcl)
 	@touch $@
 
 # Each read-back must fail on a damaged copy of its view
