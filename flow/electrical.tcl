@@ -1,21 +1,37 @@
-# Electrical repair stage
+# Electrical repair pass of the ECO
 
 source [file join [file dirname [info script]] lib.tcl]
-begin_stage electrical
+begin_stage "eco electrical"
 
-# Load the ECO's database with its own extraction at three corners
+# Load the first func pass's database with its own extraction at three corners
 # The macros' slew limits bind at the typical and fast corners, where they
-# are lower, so all three are judged here.
+# are lower, so all three are judged here. The second func pass and the
+# capture pass then repair setup and hold on a fresh extraction of this
+# pass's result, because run 11 placed these buffers after the last hold
+# repair and lost 0.21 ns of hold.
+set input $::env(ELECTRICAL_INPUT)
+set spef $::env(ELECTRICAL_SPEF)
+set output_odb $::env(ELECTRICAL_OUTPUT)
 read_kit {slow typical fast}
-read_db [stage_file eco odb]
+read_db $input
 set ::clock_tree_built 1
 read_flow_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
-set spef $build_dir/electrical/$design.spef
-read_spef -corner slow $spef.max
-read_spef -corner typical $spef.nominal
-read_spef -corner fast $spef.min
+
+# Judge on the extraction with its capacitance scaled by 1.2
+# The later passes reroute the nets around the new buffers. In run 12 nets
+# that had read up to 11% below the 300 fF limit here came out up to 18%
+# over it, so every net within a sixth of a limit is buffered now.
+set margin 1.2
+foreach {corner kind} {slow max typical nominal fast min} {
+    set scaled $build_dir/eco/electrical.$kind.spef
+    exec sed "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $margin PF/" $spef.$kind > $scaled
+    if {[catch {exec grep -q "^\\*C_UNIT $margin PF\$" $scaled}]} {
+        error "no capacitance unit of 1 PF in $spef.$kind"
+    }
+    read_spef -corner $corner $scaled
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -23,8 +39,9 @@ set dbu [$block getDbUnitsPerMicron]
 # The resizer's repair sees only wire load on the nets that it builds
 # (EST-0027), so run 9 left 22 slew and 38 capacitance misses at the slow
 # corner after the ECO: macro address pins at the end of long nets and flop
-# outputs driving 400 fF. They are listed from the extracted design and
-# buffered by hand.
+# outputs driving 400 fF. Those nets cross the two macro rows of the ranking
+# and accumulator, and their routes run three to four times their bounding
+# box. They are listed from the extracted design and buffered by hand.
 proc violators {} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
@@ -55,6 +72,47 @@ proc add_buffer {master name x y input output} {
     return $inst
 }
 
+# Split loads by location into groups of at most a given size
+proc load_groups {loads size} {
+    set keyed [lmap iterm $loads {list {*}[center $iterm] $iterm}]
+    set parts [expr {max(1, ([llength $keyed] + $size - 1) / $size)}]
+    set xs [lmap entry $keyed {lindex $entry 0}]
+    set ys [lmap entry $keyed {lindex $entry 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set keyed [lsort -integer -index $axis $keyed]
+    set groups {}
+    for {set part 0} {$part < $parts} {incr part} {
+        set first [expr {$part * [llength $keyed] / $parts}]
+        set last [expr {($part + 1) * [llength $keyed] / $parts - 1}]
+        lappend groups [lmap entry [lrange $keyed $first $last] {lindex $entry 2}]
+    }
+    return $groups
+}
+
+proc center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Split pins by location until no group spans more than a given width
+proc spread_groups {iterms span} {
+    set limit [expr {$span * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set keyed [lmap iterm $iterms {list {*}[center $iterm] $iterm}]
+    set xs [lmap entry $keyed {lindex $entry 0}]
+    set ys [lmap entry $keyed {lindex $entry 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] < 2 || max($width, $height) <= $limit} {
+        return [list $iterms]
+    }
+    set keyed [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set lower [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 2}]
+    set upper [lmap entry [lrange $keyed $half end] {lindex $entry 2}]
+    return [concat [spread_groups $lower $span] [spread_groups $upper $span]]
+}
+
+set fanout_limit 8
 set names [violators]
 step "[llength $names] pins over a slew or capacitance limit at some corner"
 set out [open $report_dir/electrical.before.txt w]
@@ -90,13 +148,21 @@ foreach name $names {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set output [odb::dbNet_create $block "electrical_net_$index"]
     if {[$iterm isOutputSignal]} {
-        # Carry every load from a strong buffer beside the driver
-        foreach load [$net getITerms] {
-            if {[$load isOutputSignal]} continue
-            $load disconnect
-            $load connect $output
+        # Carry the loads from strong buffers beside the driver, at most
+        # eight loads a buffer, because one buffer for every load broke the
+        # fanout limit on six nets in run 11
+        set loads [lmap load [$net getITerms] {expr {[$load isOutputSignal] ? [continue] : $load}}]
+        set groups [load_groups $loads $fanout_limit]
+        set part 0
+        foreach group $groups {
+            set group_net [expr {$part ? [odb::dbNet_create $block "electrical_net_${index}_$part"] : $output}]
+            foreach load $group {
+                $load disconnect
+                $load connect $group_net
+            }
+            add_buffer sg13g2_buf_8 electrical_buffer_${index}_$part $x $y $net $group_net
+            incr part
         }
-        add_buffer sg13g2_buf_8 electrical_buffer_$index $x $y $net $output
         dict set buffered $net 1
     } else {
         # Drive the slow pin alone from a buffer beside it
@@ -116,8 +182,12 @@ step "$index buffers"
 # Leaf buffers whose flops lie beyond a macro row were legalized on the far
 # side of it, and run 9's routed clock pins read up to 341 ps at the typical
 # corner against 150 ps. The slow flops of each such leaf net move to a
-# buffer at their own middle.
+# buffer at their own middle. Run 11 gave each leaf net one such buffer, and
+# where its slow flops lay on both sides of the macro rows, the buffer was
+# legalized on one side and four flops still read 358 ps. The slow flops are
+# now grouped by location first, with no group wider than 80 um.
 set clock_slew_limit 0.13
+set clock_group_span 80
 set slow [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[get_property $pin slew_max] <= $clock_slew_limit} continue
@@ -128,25 +198,44 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 set clock_buffers 0
 dict for {net pins} $slow {
-    set master sg13g2_buf_8
-    set xs {}
-    set ys {}
-    foreach iterm $pins {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
+    foreach group [spread_groups $pins $clock_group_span] {
+        set xs {}
+        set ys {}
+        foreach iterm $group {
+            lassign [center $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set clock_net [odb::dbNet_create $block "electrical_clock_$clock_buffers"]
+        $clock_net setSigType CLOCK
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $clock_net
+        }
+        add_buffer sg13g2_buf_8 electrical_clock_buffer_$clock_buffers \
+            [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $net $clock_net
+        incr clock_buffers
     }
-    set output [odb::dbNet_create $block "electrical_clock_$clock_buffers"]
-    $output setSigType CLOCK
-    foreach iterm $pins {
-        $iterm disconnect
-        $iterm connect $output
-    }
-    add_buffer $master electrical_clock_buffer_$clock_buffers \
-        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $net $output
-    incr clock_buffers
 }
 step "$clock_buffers clock buffers for [tcl::mathop::+ 0 {*}[lmap pins [dict values $slow] {llength $pins}]] slow clock pins"
+
+# Count the loads of every net that a new buffer drives or feeds
+set most_loads 0
+foreach inst [$block getInsts] {
+    if {![string match electrical_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set count [llength [$net getBTerms]]
+        foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} {
+                incr count
+            }
+        }
+        set most_loads [expr {max($most_loads, $count)}]
+    }
+}
+step "at most $most_loads loads on a net at a new buffer"
 
 # Legalize the new cells alone and route what changed
 set locked {}
@@ -188,7 +277,10 @@ set out [open $report_dir/electrical.summary.txt w]
 puts $out "pins_before [llength $names]"
 puts $out "buffers $index"
 puts $out "clock_buffers $clock_buffers"
+puts $out "most_loads $most_loads"
 puts $out "router_violations [drt::detailed_route_num_drvs]"
 close $out
-save_stage
+step "write $output_odb"
+write_db $output_odb.tmp
+file rename -force $output_odb.tmp $output_odb
 end_stage

@@ -16,7 +16,6 @@ SCAN_ODB := $(BUILD_DIR)/scan/$(BLOCK).odb
 CTS_ODB := $(BUILD_DIR)/cts/$(BLOCK).odb
 ROUTED_ODB := $(BUILD_DIR)/route/$(BLOCK).odb
 ECO_ODB := $(BUILD_DIR)/eco/$(BLOCK).odb
-ELECTRICAL_ODB := $(BUILD_DIR)/electrical/$(BLOCK).odb
 FINAL_ODB := $(BUILD_DIR)/final/$(BLOCK).odb
 FINAL_GDS := $(BUILD_DIR)/final/$(BLOCK).gds
 
@@ -28,7 +27,7 @@ TOOLS = $(shell yosys -V) $(shell openroad -version)
 # without them until then.
 CHECK_FLOORPLAN := openroad -exit -no_init -no_splash -python scripts/check_floorplan.py --allow-unstitched
 
-.PHONY: synth floorplan pdn place_global place scan cts route eco electrical final scan-shift reports ci-flow FORCE
+.PHONY: synth floorplan pdn place_global place scan cts route eco final scan-shift reports ci-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
@@ -100,10 +99,14 @@ $(ROUTED_ODB): $(BUILD_DIR)/route/inputs
 
 # Post-route repair, on parasitics extracted in a session of their own
 $(BUILD_DIR)/eco/inputs: $(ROUTED_ODB) FORCE
-	$(call hash_inputs,$(ROUTED_ODB) flow/eco.tcl flow/extract.tcl $(SETUP_FILES) $(CONSTRAINTS))
+	$(call hash_inputs,$(ROUTED_ODB) flow/eco.tcl flow/electrical.tcl flow/extract.tcl $(SETUP_FILES) $(CONSTRAINTS))
 
-# The first func pass routes its repair, which is extracted again for a
-# second func pass and the capture pass, and the capture pass routes both.
+# The first func pass routes its repair. Its extraction shows the slew,
+# capacitance and clock-pin slew misses that the resizer left, because it
+# sees only wire load on the nets that it builds, and the electrical pass
+# buffers and routes them. That result is extracted again for a second func
+# pass and the capture pass, which repair setup and hold on it, and the
+# capture pass routes both.
 ECO_FILE = $(BUILD_DIR)/eco/$(BLOCK)
 $(ECO_ODB): $(BUILD_DIR)/eco/inputs
 	EXTRACT_STAGE=route EXTRACT_SPEF=$(ECO_FILE).routed.spef \
@@ -112,25 +115,15 @@ $(ECO_ODB): $(BUILD_DIR)/eco/inputs
 	    $(OPENROAD) -log $(LOG_DIR)/eco.func.log flow/eco.tcl
 	EXTRACT_STAGE=eco EXTRACT_ODB=$(ECO_FILE).func.odb EXTRACT_SPEF=$(ECO_FILE).func.spef \
 	    $(OPENROAD) -log $(LOG_DIR)/extract.func.log flow/extract.tcl
-	ECO_PASS=func ECO_LABEL=second ECO_INPUT=$(ECO_FILE).func.odb ECO_SPEF=$(ECO_FILE).func.spef ECO_OUTPUT=$(ECO_FILE).second.odb ECO_ROUTE=0 \
-	    $(OPENROAD) -log $(LOG_DIR)/eco.second.log flow/eco.tcl
-	ECO_PASS=capture ECO_LABEL=capture ECO_INPUT=$(ECO_FILE).second.odb ECO_SPEF=$(ECO_FILE).func.spef ECO_OUTPUT=$(ECO_ODB) ECO_ROUTE=1 \
-	    $(OPENROAD) -log $(LOG_DIR)/eco.capture.log flow/eco.tcl
-
-# Buffers for the slew, capacitance and clock-pin slew misses that the
-# ECO's repair left, found on an extraction of its result. Run 11 took them
-# into the final stage and lost hold by 0.21 ns on the paths that the
-# buffers sped up, so the stage stands apart and the final stage reads the
-# ECO's database.
-electrical: $(ELECTRICAL_ODB)
-
-$(BUILD_DIR)/electrical/inputs: $(ECO_ODB) FORCE
-	$(call hash_inputs,$(ECO_ODB) flow/electrical.tcl flow/extract.tcl $(SETUP_FILES) $(CONSTRAINTS))
-
-$(ELECTRICAL_ODB): $(BUILD_DIR)/electrical/inputs
-	EXTRACT_STAGE=eco EXTRACT_SPEF=$(BUILD_DIR)/electrical/$(BLOCK).spef \
+	ELECTRICAL_INPUT=$(ECO_FILE).func.odb ELECTRICAL_SPEF=$(ECO_FILE).func.spef ELECTRICAL_OUTPUT=$(ECO_FILE).electrical.odb \
+	    $(OPENROAD) -log $(LOG_DIR)/eco.electrical.log flow/electrical.tcl
+	EXTRACT_STAGE=eco EXTRACT_ODB=$(ECO_FILE).electrical.odb EXTRACT_SPEF=$(ECO_FILE).electrical.spef \
 	    $(OPENROAD) -log $(LOG_DIR)/extract.electrical.log flow/extract.tcl
-	$(OPENROAD) -log $(LOG_DIR)/electrical.log flow/electrical.tcl
+	ECO_PASS=func ECO_LABEL=second ECO_INPUT=$(ECO_FILE).electrical.odb ECO_SPEF=$(ECO_FILE).electrical.spef \
+	    ECO_OUTPUT=$(ECO_FILE).second.odb ECO_ROUTE=0 \
+	    $(OPENROAD) -log $(LOG_DIR)/eco.second.log flow/eco.tcl
+	ECO_PASS=capture ECO_LABEL=capture ECO_INPUT=$(ECO_FILE).second.odb ECO_SPEF=$(ECO_FILE).electrical.spef ECO_OUTPUT=$(ECO_ODB) ECO_ROUTE=1 \
+	    $(OPENROAD) -log $(LOG_DIR)/eco.capture.log flow/eco.tcl
 
 $(BUILD_DIR)/final/inputs: $(ECO_ODB) FORCE
 	$(call hash_inputs,$(ECO_ODB) flow/final.tcl flow/timing.tcl $(SETUP_FILES) $(CONSTRAINTS))

@@ -19,8 +19,11 @@ but two, which stay open: slew and capacitance limits on 22 and 38 pins,
 and the clock-pin slew of 20 flops. Routing, LVS and slack failed in run 10
 only on run 8's pending rows, under which nothing failed any more; those
 rows are gone. The RTL is frozen at commit 3e314db, with one change since
-(commit f840df5, the band multiply in two stages). Each miss is listed in
-`signoff/pending`.
+(commit f840df5, the band multiply in two stages). Since run 11 the ECO
+has an electrical pass for both misses, between its first func pass and
+the second, so that the second func pass and the capture pass repair hold
+after it; a trial of it on run 9's first func pass is run 12, and its
+pending rows are removed for the next full run.
 
 ## Targets and results
 
@@ -121,8 +124,7 @@ Other targets:
 | Target | What it does |
 | --- | --- |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement, each saving a database under `build/greylock_dbe/` |
-| `make final` | scan stitching, clock tree, global routing with repair, detailed routing, the post-route ECO (func pass and route, a second extraction, a second func pass and the capture pass), antenna repair, fill, extraction, the final netlist, SPEF and GDS |
-| `make electrical` | buffers for the slew, capacitance and clock-pin slew misses found on an extraction of the ECO's result, then a route; kept out of `make final` since run 11, where it broke hold |
+| `make final` | scan stitching, clock tree, global routing with repair, detailed routing, the post-route ECO (func pass and route, then on a second extraction the electrical pass and route, then on a third extraction a second func pass and the capture pass and route), antenna repair, fill, extraction, the final netlist, SPEF and GDS |
 | `make scan-shift` | the shift flush through all 16 chains on the final netlist |
 | `make check-hold` | the hold-buffer area against 10% of the cell area |
 | `make idle-power` | standard-cell idle power against 15% of full load |
