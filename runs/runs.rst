@@ -144,3 +144,14 @@ hold slack over every mode and corner.
      - 54,055
      - 56.0%
      - `run11_electrical_buffers.rst`
+   * - 12
+     - 0ef57cb without the capacitance margin
+     - ECO, trial from run 9's first func pass
+     - +0.100
+     - 0.00
+     - +0.050
+     - 0
+     - not run
+     - 54,055
+     - not read
+     - `run12_electrical_pass_trial.rst`
