@@ -1,6 +1,7 @@
 # Post-route repair stage
 
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] cell_places.tcl]
 set pass $::env(ECO_PASS)
 set label $::env(ECO_LABEL)
 begin_stage "eco $label"
@@ -62,12 +63,9 @@ if {$func_pass || $hold_slack < $hold_margin} {
     set repaired 1
 
     # Note every cell's master and place before the repair
-    foreach inst [$block getInsts] {
-        set before_cell($inst) [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-
     step "repair"
     remove_fillers
+    set before_cell [cell_places]
     global_route -start_incremental
     # The second func pass works on the first pass's routes, whose global
     # routes the resizer cannot rebuild into buffer trees (RSZ-0074 in run
@@ -85,7 +83,8 @@ if {$func_pass || $hold_slack < $hold_margin} {
     set changed {}
     set locked {}
     foreach inst [$block getInsts] {
-        if {[info exists before_cell($inst)] && [lindex $before_cell($inst) 0] eq [[$inst getMaster] getName]} {
+        set name [$inst getName]
+        if {[dict exists $before_cell $name] && [lindex [dict get $before_cell $name] 0] eq [[$inst getMaster] getName]} {
             if {[$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
                 lappend locked $inst
@@ -102,7 +101,8 @@ if {$func_pass || $hold_slack < $hold_margin} {
     # Drop the wires of every net on a new, resized or moved cell
     set rerouted [dict create]
     foreach inst [$block getInsts] {
-        if {[info exists before_cell($inst)] && $before_cell($inst) eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        set name [$inst getName]
+        if {[dict exists $before_cell $name] && [dict get $before_cell $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -117,6 +117,7 @@ if {$func_pass || $hold_slack < $hold_margin} {
     set repaired [expr {[llength $changed] > 0}]
     global_route -end_incremental
     check_placement -verbose
+    step "[llength [moved_cells $before_cell]] cells moved that the repair left alone"
 }
 
 # New and moved nets carry estimates here, so the routed figure comes from

@@ -1,6 +1,7 @@
 # Electrical repair pass of the ECO
 
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] cell_places.tcl]
 begin_stage "eco electrical"
 
 # Load the first func pass's database with its own extraction at three corners
@@ -22,7 +23,10 @@ set_dont_use $dont_use
 # Judge on the extraction with its capacitance scaled by 1.2
 # The later passes reroute the nets around the new buffers. In run 12 nets
 # that had read up to 11% below the 300 fF limit here came out up to 18%
-# over it, so every net within a sixth of a limit is buffered now.
+# over it, so every net within a sixth of a limit is buffered now. Most of
+# that growth came from cells that the pass moved by mistake (the check
+# after legalization below); the margin stays for the nets that the pass
+# routes again around its own buffers.
 set margin 1.2
 foreach {corner kind} {slow max typical nominal fast min} {
     set scaled $build_dir/eco/electrical.$kind.spef
@@ -120,10 +124,8 @@ puts $out [join $names "\n"]
 close $out
 
 # Note every cell's master and place before the repair
-foreach inst [$block getInsts] {
-    set before_cell($inst) [list [[$inst getMaster] getName] [$inst getLocation]]
-}
 remove_fillers
+set before_cell [cell_places]
 global_route -start_incremental
 
 # Buffer beside each driver that carries too much, and beside each load pin
@@ -240,7 +242,7 @@ step "at most $most_loads loads on a net at a new buffer"
 # Legalize the new cells alone and route what changed
 set locked {}
 foreach inst [$block getInsts] {
-    if {[info exists before_cell($inst)] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $before_cell [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -251,7 +253,8 @@ foreach inst $locked {
 }
 set rerouted 0
 foreach inst [$block getInsts] {
-    if {[info exists before_cell($inst)] && $before_cell($inst) eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    set name [$inst getName]
+    if {[dict exists $before_cell $name] && [dict get $before_cell $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -265,6 +268,17 @@ foreach inst [$block getInsts] {
 global_route -end_incremental
 check_placement -verbose
 step "$rerouted pins on nets to route again"
+
+# No cell from before may have moved: their nets keep their routes only so.
+# In run 13 the new buffers were locked by mistake, detailed_placement left
+# them where they were put, and a later legalization of all 74,644 cells in
+# the same pass moved 968 cells from before, 516 of them by more than 5 um.
+# The nets of those that cross the macro rows were routed again on longer
+# detours and came out over the capacitance limit.
+set moved [moved_cells $before_cell]
+if {[llength $moved] > 0} {
+    error "[llength $moved] cells from before the pass moved, such as [lrange $moved 0 4]"
+}
 
 step "detailed route"
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}

@@ -99,7 +99,7 @@ $(ROUTED_ODB): $(BUILD_DIR)/route/inputs
 
 # Post-route repair, on parasitics extracted in a session of their own
 $(BUILD_DIR)/eco/inputs: $(ROUTED_ODB) FORCE
-	$(call hash_inputs,$(ROUTED_ODB) flow/eco.tcl flow/electrical.tcl flow/extract.tcl $(SETUP_FILES) $(CONSTRAINTS))
+	$(call hash_inputs,$(ROUTED_ODB) flow/eco.tcl flow/electrical.tcl flow/cell_places.tcl flow/extract.tcl $(SETUP_FILES) $(CONSTRAINTS))
 
 # The first func pass routes its repair. Its extraction shows the slew,
 # capacitance and clock-pin slew misses that the resizer left, because it
