@@ -11,16 +11,19 @@ file mkdir $final_dir
 # Antenna repair on the routed nets
 # Rerouting after the diodes of global routing still leaves long Metal2 and
 # Metal3 runs into cell pins over the ratio. Each round adds diodes with a
-# 20% margin on the ratio and routes again, and a second round takes the
-# nets that the first reroute broke. Run 5 kept 3 of 15 after one round
-# without the margin.
+# 20% margin on the ratio and routes again, and later rounds take the nets
+# that the reroute before broke. Run 5 kept 3 of 15 after one round
+# without the margin. Run 13 went from 69 to 3 to none in two rounds, and
+# run 15 from 63 to 4 to one net, which kept a Metal3 ratio of 382 with
+# three diodes on it, so up to four rounds are run, each only while a
+# violation remains.
 step "antenna check"
 check_antennas -report_file $report_dir/final.antenna_before.txt
 set antennas [ant::antenna_violation_count]
 step "$antennas antenna violations"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$max_routing_layer
 set round 0
-while {$antennas > 0 && $round < 2} {
+while {$antennas > 0 && $round < 4} {
     incr round
 
     # Diodes need free sites, so the filler is taken out and put back
