@@ -155,3 +155,47 @@ hold slack over every mode and corner.
      - 54,055
      - not read
      - `run12_electrical_pass_trial.rst`
+   * - 13
+     - 445d969, clean checkout
+     - GDS
+     - +0.111
+     - 0.00
+     - +0.011
+     - 0
+     - see run 14
+     - 54,055
+     - 56.2%
+     - `run13_release_checkout.rst`
+   * - 14
+     - 445d969
+     - sign-off on run 13's GDS
+     - +0.111
+     - 0.00
+     - -0.005
+     - 0
+     - clean
+     - 54,055
+     - 56.2%
+     - `run14_release_signoff.rst`
+   * - 15
+     - 2eb9a31
+     - GDS, ECO onward on run 13's routed database
+     - +0.147
+     - 0.00
+     - +0.011
+     - 0
+     - see run 16
+     - 54,055
+     - 56.2%
+     - `run15_unmoved_cells.rst`
+   * - 16
+     - 2eb9a31
+     - sign-off on run 15's GDS
+     - +0.147
+     - 0.00
+     - +0.010
+     - 0
+     - clean
+     - 54,055
+     - 56.2%
+     - `run16_signoff.rst`
