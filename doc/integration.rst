@@ -253,9 +253,12 @@ the chip's GDS.
 Figures
 -------
 
-The figures below are from run 9 (the layout of commit 60f1a89), its
-sign-off run 10, and the project's scripts on run 9's database. Refresh
-this section when a later layout replaces run 9.
+The figures below are from run 13 (release 1.0: the layout of commit
+445d969, built by ``make signoff`` from a clean checkout), its sign-off run
+14, and the project's scripts on run 13's database, unless a figure names
+another run. The outline, the pins and the taps are the floorplan's and read
+the same in run 9 and run 13. Refresh this section when a later layout
+replaces run 13.
 
 Outline
 ~~~~~~~
@@ -263,12 +266,12 @@ Outline
 ==============================  ========================================  ==========================
 Figure                          Value                                     Source
 ==============================  ========================================  ==========================
-die                             2,395.20 by 1,719.90 um                   run 9
-core                            2,354.88 by 1,682.10 um from (20.16,      run 9
+die                             2,395.20 by 1,719.90 um                   runs 9, 13
+core                            2,354.88 by 1,682.10 um from (20.16,      runs 9, 13
                                 18.90) um
-west pins, Metal3               y from 1,234.8 to 1,274.7 um              run 9, ``pin_order.txt``
-east pins, Metal3               y from 243.6 to 432.6 um                  run 9, ``pin_order.txt``
-south pins, Metal2              x from 1,073.76 to 1,224.96 um            run 9, ``pin_order.txt``
+west pins, Metal3               y from 1,234.8 to 1,274.7 um              runs 9, 13, ``pin_order.txt``
+east pins, Metal3               y from 243.6 to 432.6 um                  runs 9, 13, ``pin_order.txt``
+south pins, Metal2              x from 1,073.76 to 1,224.96 um            runs 9, 13, ``pin_order.txt``
 ==============================  ========================================  ==========================
 
 Supply taps
@@ -276,7 +279,7 @@ Supply taps
 
 Each range carries a pin at the north edge (y from 1,709.9 to 1,719.9 um)
 and at the south edge (y from 0 to 10 um), 20 um wide on TopMetal1
-(run 9). Note that the two easternmost ranges are only 10 um apart, where
+(runs 9 and 13). Note that the two easternmost ranges are only 10 um apart, where
 the other pairs have 25 um between them.
 
 =====  =====================  ===========
@@ -298,7 +301,7 @@ Supply current and drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 At the slow corner (1.08 V), with the rails fed at their 20 pins. The block's
-drop is from ``make ir-maps`` and ``make shift-ir`` on run 9. Full-load
+drop is from ``make ir-maps`` and ``make shift-ir`` on run 13. Full-load
 power is read in the workload's full-load window, 2,048 ``core_clk`` cycles
 with a sample in every cycle, and shift power over the worst group's 15 ns
 slots. The currents are the power of those runs over 1.08 V, shared evenly
@@ -307,7 +310,7 @@ over ten pins a rail.
 =====================================  ==================  ==================
 Figure                                 Full load           Shift, worst group
 =====================================  ==================  ==================
-power in the window                    147.8 mW            24.8 mW (group 0)
+power in the window                    147.9 mW            24.8 mW (group 0)
 current per rail                       137 mA              23.0 mA
 current per pin                        13.7 mA             2.3 mA
 current per pin at 1.25 times          17.1 mA             2.9 mA
@@ -318,10 +321,10 @@ left to the chip, VDD                  0.60% (6.5 mV)      1.28% (13.9 mV)
 left to the chip, VSS                  0.62% (6.7 mV)      1.29% (13.9 mV)
 =====================================  ==================  ==================
 
-The sign-off command reads 148.7 mW in the workload's full-load window
-(run 10, 52,331 to 67,691 ns of its bench run). That is 0.7% above the
+The sign-off command reads 148.8 mW in the workload's full-load window
+(run 14, 52,331 to 67,691 ns of its bench run). That is 0.6% above the
 figure in the table and raises the current per pin by about 0.1 mA. Its own
-static analysis gives 0.74% on VDD and 0.72% on VSS at that power, below
+static analysis gives 0.73% on VDD and 0.72% on VSS at that power, below
 the 1.12% that ``make ir-maps`` gives at full load without the factor of
 1.25, so the table keeps the larger figures.
 
@@ -329,7 +332,7 @@ Clocks
 ~~~~~~
 
 Insertion delay in ns from the clock pin, written by ``make views`` on run
-9 (``clocks.txt``). The mean is over the flops that the clock reaches
+13 (``clocks.txt``). The mean is over the flops that the clock reaches
 directly and is the reference of the port budgets. The range covers all
 clocked pins, the SRAM clock pins included. Skew is the worst between the
 launching and capturing clock pins of one path, with the clock uncertainty
@@ -338,43 +341,48 @@ included, as ``report_clock_skew`` gives it.
 =======  ========  ============  ======  ==============  ======
 Mode     Corner    Clock         Mean    Range           Skew
 =======  ========  ============  ======  ==============  ======
-func     slow      core_clk      2.80    1.60 to 4.06    2.43
-func     slow      link_clk      1.33    0.63 to 1.44    1.17
-func     fast      core_clk      1.23    0.71 to 1.85    1.24
+func     slow      core_clk      2.80    1.60 to 4.21    2.59
+func     slow      link_clk      1.33    0.64 to 1.45    1.17
+func     fast      core_clk      1.23    0.71 to 1.91    1.31
 func     fast      link_clk      0.54    0.24 to 0.60    0.80
-shift    slow      core_clk      3.07    1.60 to 4.06    1.91
-shift    fast      core_clk      1.38    0.71 to 1.85    0.97
-capture  slow      core_clk      2.81    1.60 to 4.06    2.43
-capture  fast      core_clk      1.24    0.71 to 1.85    1.24
+shift    slow      core_clk      3.08    1.60 to 4.21    1.99
+shift    fast      core_clk      1.38    0.71 to 1.91    1.01
+capture  slow      core_clk      2.81    1.60 to 4.21    2.59
+capture  fast      core_clk      1.23    0.71 to 1.91    1.31
 =======  ========  ============  ======  ==============  ======
 
 In shift the mean is that of the flops on ``core_clk`` itself (the reset
 synchronizers and the phase counter), the range takes ``core_clk`` through
 the root gates to all groups, and the skew is the largest of the four
-group clocks (``shift_clk1`` at both corners). Run 10 passed the sign-off
+group clocks (``shift_clk1`` at both corners). Run 14 passed the sign-off
 command's port skew check in all modes at all three corners.
 
 Open items
 ~~~~~~~~~~
 
-The block is not signed off. Run 10 found no short, open or LVS mismatch,
-with the kit's SRAM macros taken as black boxes, and met every setup, hold,
-recovery and removal check in all modes at all three corners. The first two
-items below stand open in run 10 and are listed with their figures in the
-project's pending list.
+The block is not signed off. Release 1.0 (run 14) found no short, open or
+LVS mismatch, with the kit's SRAM macros taken as black boxes, and met every
+setup, recovery and removal check in all modes at all three corners and
+every hold check but one. The first two items below stand open in release
+1.0. A later ECO closes both on the same routed database (run 16), and its
+layout is not released.
 
 ==================================  ==========================================================
 Item                                Figure
 ==================================  ==========================================================
-slew and capacitance                22 slew misses at the slow corner (worst 0.94 ns on a
-                                    history macro's address pin against 0.595 ns) and one at
-                                    the typical corner, 38 capacitance misses (worst 400 fF
-                                    against 300 fF), no fanout miss (run 10)
-clock-pin slew                      341 ps on 20 flops against 150 ps at the typical corner
-                                    (run 10)
-kit's extra DRC rules and density   not run (run 10)
+capacitance                         ``u_ranking/compare_value[32]`` drives 377 fF at the
+                                    slow corner against 300 fF (339 fF typical, 301 fF fast);
+                                    no slew or fanout miss (run 14)
+hold, capture mode                  -0.005 ns at the fast corner from ``cmd_valid`` into
+                                    ``u_link_bridge/u_command_fifo/packet_open``, one
+                                    endpoint (run 14)
+kit's extra DRC rules and density   not run (run 14)
 current share of each supply pin    not measured, the even share is assumed
 ==================================  ==========================================================
+
+The capture-mode hold miss is an input port path, timed against the port
+budget's reference flop with the block's assumed input driver; the next
+section gives how much of the port hold margin rests on that driver.
 
 Port hold without the assumed drivers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -91,3 +91,27 @@ Tie cells (``make tie-report``): 10,450 ties (8,394 high, 2,056 low),
 65 on other pins, 4 on lockup latches and 6 on antenna diodes. Ties on
 macro pins lie 92 um from them on average and 572 um at most, ties on flop
 reset pins 6 um on average and 100 um at most.
+
+Views (``make views`` in the same clone, on run 13's database): the GDS,
+the LEF abstract, a Liberty model for each mode at the slow and fast
+corner, both netlists, the SPEF of both corners, the SDC of each mode at
+each corner, ``chains.txt``, ``pin_order.txt`` and ``clocks.txt`` were
+built, and each was read back once by the tool that takes it. ``arcs.txt``
+compares each model with the block's own timing of the same paths, with
+each corner in a session of its own:
+
+=======  ======  ========================  ========  ========  ========
+Mode     Corner  Arc                       Block     Model     Largest
+                                                               bus diff
+=======  ======  ========================  ========  ========  ========
+func     slow    ``cmd_data`` setup        +0.011    +0.011    0.000
+func     fast    ``cmd_data`` hold         +0.147    +0.147    0.000
+func     fast    ``tlm_data`` output       0.784     0.783     -0.001
+shift    slow    ``scan_in`` setup         -1.298    -1.298    0.000
+shift    fast    ``scan_in`` setup         -0.591    -0.591    0.000
+capture  fast    ``cmd_data`` hold         +0.904    +0.904    0.000
+=======  ======  ========================  ========  ========  ========
+
+All 24 arcs (four a mode and corner) agree within 1 ps. The release's
+views are not committed; ``make views`` builds them from the final
+database.
