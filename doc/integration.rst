@@ -253,7 +253,7 @@ the chip's GDS.
 Figures
 -------
 
-The figures below are from run 13 (release 1.0: the layout of commit
+The figures below are from run 13 (the release run: the layout of commit
 445d969, built by ``make signoff`` from a clean checkout), its sign-off run
 14, and the project's scripts on run 13's database, unless a figure names
 another run. The outline, the pins and the taps are the floorplan's and read
@@ -360,12 +360,11 @@ command's port skew check in all modes at all three corners.
 Open items
 ~~~~~~~~~~
 
-The block is not signed off. Release 1.0 (run 14) found no short, open or
+The block is not signed off. The release run's sign-off (run 14) found no short, open or
 LVS mismatch, with the kit's SRAM macros taken as black boxes, and met every
 setup, recovery and removal check in all modes at all three corners and
-every hold check but one. The first two items below stand open in release
-1.0. A later ECO closes both on the same routed database (run 16), and its
-layout is not released.
+every hold check but one. The first two items below stand open in run 14. A later ECO closes both on
+the same routed database (run 16); that layout is not the release run's.
 
 ==================================  ==========================================================
 Item                                Figure

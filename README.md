@@ -8,76 +8,86 @@ accumulates bin powers over 4 to 8,192 frames, flags bins that stand above the
 median of their history, and returns weighted band powers, flag masks and the
 spectrum over a 32-bit valid/ready link that also carries its configuration.
 
-![Routed block, run 9: macros tan, cell rows grey, TopMetal1 straps (VDD red, VSS blue) with Metal5 macro straps, signal pins green, supply taps black](runs/layout.png)
+![Routed block, run 13: macros tan, cell rows grey, TopMetal1 straps (VDD red, VSS blue) with Metal5 macro straps, signal pins green, supply taps black](runs/layout.png)
 
-The block is not signed off. Run 9 (commit 60f1a89) builds the layout from
-synthesis to GDS with `make final`, on the 4.12 mm2 outline, and its
-sign-off run (run 10) passes every timing item at every mode and corner
-(func setup +0.119 ns, worst hold +0.012 ns), routing, LVS, DRC of the
-kit's main rules, antenna, IR drop at full-load power, and all other checks
-but two, which stay open: slew and capacitance limits on 22 and 38 pins,
-and the clock-pin slew of 20 flops. Routing, LVS and slack failed in run 10
-only on run 8's pending rows, under which nothing failed any more; those
-rows are gone. The RTL is frozen at commit 3e314db, with one change since
-(commit f840df5, the band multiply in two stages). Since run 11 the ECO
-has an electrical pass for both misses, between its first func pass and
-the second, so that the second func pass and the capture pass repair hold
-after it; a trial of it on run 9's first func pass is run 12, and its
-pending rows are removed for the next full run.
+The block is not signed off, and release 1.0 is not marked yet. The release
+run is at commit 445d969: run 13 built it with one `make signoff` from a
+clean checkout, on the 4.12 mm2 outline, and its sign-off run (run 14),
+from which the views, the IR maps and the integration notes' figures come,
+gives SIGNOFF FAIL on two items of one pin or
+endpoint each: a flop output driving 377 fF against 300 fF
+(`u_ranking/compare_value[32]`, slow corner) and a capture-mode hold miss
+of 0.005 ns at the fast corner (`cmd_valid`). Every other check passes,
+among them setup (+0.111 ns), the clock-pin slew that was open until run 10
+(84.8 ps against 150 ps), slew and fanout, routing, LVS, DRC of the kit's
+main rules, antenna and IR drop, and so do the project's own checks. The
+capacitance miss came from a flaw of the ECO's electrical pass, which
+displaced 968 cells that it did not mean to touch (run 13); commit 2eb9a31
+mends it. Run 15 ran that ECO again on run 13's routed database, and its
+sign-off (run 16) passes both items of run 14 and fails only one net over
+the antenna ratio; commit 0aa2ff6 gives the final stage more antenna rounds
+for it (run 17). No clean-checkout run of the current commit has been made.
 
 ## Targets and results
 
 | Target | Required | Measured | Source | State |
 | --- | --- | --- | --- | --- |
-| dump interval, shortest dump | at most 1,030 core cycles | 1,024 | bench `+test=workload`, run 10 | met |
-| band packet after a dump's last sample | at most 1,200 core cycles | 878 | bench `+test=workload`, run 10 | met |
-| bench runs on RTL and on both netlists | all pass | bench 15 of 15; gatesim 22 of 22 | run 10 | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | run 10 | met |
-| line and branch coverage | 90% each | 100% and 100%, with four written exclusions | run 10 | met |
-| logic cells | about 33,000 (planned) | 54,055 at `HISTORY_DEPTH` 9 | `make synth` at commit f840df5 | open, planned size corrected to about 54,000 |
-| routed setup slack, func, slow corner | at least 0 | +0.119 ns | run 10 | met |
-| routed hold and removal, every mode and corner | at least 0 | hold +0.012 ns (func, fast), capture removal +0.184 ns | run 10 | met |
-| static IR drop at full-load power, slow corner | at most 1.6% (sign-off) | 0.74% at 148.7 mW, the workload's full-load window | run 10 | met |
-| static IR drop at 1.25 times full load | at most 2% | 1.40% VDD, 1.38% VSS; maps in `runs/ir/` | `make ir-maps` on run 9 | met |
-| static IR drop in shift | at most 2% at 1.25 times the worst group's slot current | 0.72% | `make shift-ir` on run 9 | met |
-| idle power | at most 15% of full load | 14.3% | `make idle-power` on run 9 | met |
-| hold buffers | at most 10% of cell area | 2.03% (1,517 buffers) | `make check-hold` on run 9 | met |
-| utilization | 52% within 1 point at placement | 52.1% placed, 56.0% routed | run 9 | met |
-| outline | die area 4.0 to 4.2 mm2, 1.4:1 | 2,395.20 by 1,719.90 um, 4.12 mm2 | run 10 (goals) | met |
-| scan | 16 chains, lengths within 5% | 16 chains of 542 or 543 flops, none ending on a link flop | run 9 | met |
-| shift simulation on the final netlist | every bit of every chain | passes | `make scan-shift` on run 9 | met |
-| clock-domain crossings | each listed | 11 of 11 | run 10 | met |
-| antenna | no net over the ratio | none | run 10 | met |
-| routing and LVS | no short or open; LVS clean | clean (macros as black boxes) | run 10 | met |
-| DRC, the kit's main rules | clean | no marker | run 10 | met; the extra rules and density not run |
-| electrical limits | slew, capacitance, fanout | 22 slew and 38 capacitance misses at the slow corner, no fanout miss | run 10 | open |
-| clock-pin slew | 150 ps at the typical corner | 341 ps, 20 flops over | run 10 | open |
+| dump interval, shortest dump | at most 1,030 core cycles | 1,024 | bench `+test=workload`, run 14 | met |
+| band packet after a dump's last sample | at most 1,200 core cycles | 878 | bench `+test=workload`, run 14 | met |
+| bench runs on RTL and on both netlists | all pass | bench 15 of 15; gatesim 22 of 22 | run 14 | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | run 14 | met |
+| line and branch coverage | 90% each | 100% and 100%, with four written exclusions | run 14 | met |
+| logic cells | about 33,000 (planned) | 54,055 at `HISTORY_DEPTH` 9 | `make synth` at commit f840df5, the same in run 13 | open, planned size corrected to about 54,000 |
+| routed setup slack, func, slow corner | at least 0 | +0.111 ns (run 16: +0.147 ns) | run 14 | met |
+| routed hold and removal, every mode and corner | at least 0 | hold -0.005 ns (capture, fast corner, `cmd_valid`); run 16: +0.010 ns | run 14 | open in run 14; met in run 16 |
+| static IR drop at full-load power, slow corner | at most 1.6% (sign-off) | 0.73% at 148.8 mW, the workload's full-load window | run 14 | met |
+| static IR drop at 1.25 times full load | at most 2% | 1.40% VDD, 1.38% VSS; maps in `runs/ir/` | `make ir-maps` on run 13 | met |
+| static IR drop in shift | at most 2% at 1.25 times the worst group's slot current | 0.72% | `make shift-ir` on run 13 | met |
+| idle power | at most 15% of full load | 14.3% | `make idle-power` on run 13 | met |
+| hold buffers | at most 10% of cell area | 2.05% (1,534 buffers) | `make check-hold` on run 13 | met |
+| utilization | 52% within 1 point at placement | 52.1% placed, 56.2% routed | run 13 | met |
+| outline | die area 4.0 to 4.2 mm2, 1.4:1 | 2,395.20 by 1,719.90 um, 4.12 mm2 | run 14 (goals) | met |
+| scan | 16 chains, lengths within 5% | 16 chains of 542 or 543 flops, none ending on a link flop | run 13 | met |
+| shift simulation on the final netlist | every bit of every chain | passes | `make scan-shift` on run 13 | met |
+| clock-domain crossings | each listed | 11 of 11 | run 14 | met |
+| antenna | no net over the ratio | none; run 16: one net (ratio 382 against 200) | run 14 | met in run 14; open in run 16, run 17 tries more repair rounds |
+| routing and LVS | no short or open; LVS clean | clean (macros as black boxes) | run 14 | met |
+| DRC, the kit's main rules | clean | no marker | run 14 | met; the extra rules and density not run |
+| electrical limits | slew, capacitance, fanout | one capacitance miss (377 fF against 300 fF at the slow corner), no slew or fanout miss; run 16: none | run 14 | open in run 14; met in run 16 |
+| clock-pin slew | 150 ps at the typical corner | 84.8 ps, no flop over | run 14 | met |
 
 Figures from runs are recorded in `runs/runs.rst`, with a record of each run
 that decided something. `runs/signoff.csv` is written by `signoff run
---record` and holds the figures of run 10. The pictures in `runs/ir/` are
-written by `make ir-maps` on run 9's database.
+--record` and holds the figures of run 14. The pictures in `runs/ir/` are
+written by `make ir-maps` on run 13's database, and `runs/layout.png` by
+`make layout-picture` on it.
 
 ### Closed and open
 
-Closed since run 8: routed setup (the band multiply in two stages), hold
-and removal in every mode (fresh extraction between the ECO's passes, the
-link test clock aimed at the core flops' mean, reset ports delayed against
-the tree), the TopMetal1 short (routing and LVS), clock fanout, and the
-outline goal. Also closed: the bench and gate-level runs, coverage,
-mutants, equivalence, crossings, antennas, the power grid and IR drop,
-idle power, hold-buffer area, the scan flush and the kit's main DRC rules.
+Closed by run 14, the release run: routed setup, hold and removal in func
+and shift, slew and fanout at every corner, the clock-pin slew (the ECO's
+electrical pass gives slow clock pins their own buffers), routing and LVS,
+antenna, clock fanout, the outline goal, the bench and gate-level runs,
+coverage, mutants, equivalence, crossings, the power grid and IR drop, idle
+power, hold-buffer area, the scan flush and the kit's main DRC rules.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-* Slew and capacitance on nets that the post-route repair built or sized on
-  wire-load estimates: long macro address nets and flop outputs over 300 fF.
-* Clock-pin slew on 20 flops whose leaf clock buffers were legalized beyond
-  a macro row.
-* Run 11 buffered both after the ECO (`make electrical`) and cleared the
-  slew and capacitance misses, but lost hold by 0.207 ns and broke the
-  fanout limit on 10 pins, so it was not taken (`runs/run11_electrical_buffers.rst`).
+* Capacitance: one flop output over 300 fF in run 14, caused by the
+  electrical pass displacing cells that it did not touch (run 13). Fixed by
+  commit 2eb9a31: run 16 has no electrical miss.
+* Capture-mode hold: -0.005 ns on one input port endpoint in run 14; run 16
+  reads +0.013 ns. Its cause in run 14 was not traced.
+* Antenna: one net over the ratio in run 16, after the final stage's two
+  repair rounds; commit 0aa2ff6 allows up to four (run 17).
+* Sign-off of the current commit from a clean checkout: not run. Runs 15
+  and 16 started from run 13's routed database, so they are trials, and
+  release 1.0 waits for that run.
 * The cell count, above the plan's 33,000.
+* The kit's extra DRC rules and density checks are not run.
+
+`signoff/pending` lists the items that the current commit is expected to
+leave open; see the closing section of the latest run record.
 
 ## Layout of the repository
 
