@@ -199,3 +199,14 @@ hold slack over every mode and corner.
      - 54,055
      - 56.2%
      - `run16_signoff.rst`
+   * - 17
+     - 0aa2ff6
+     - GDS, final stage on run 15's ECO database; partial sign-off
+     - +0.142
+     - 0.00
+     - +0.010
+     - 0
+     - not run
+     - 54,055
+     - 56.2%
+     - `run17_antenna_rounds.rst`

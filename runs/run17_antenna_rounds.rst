@@ -1,0 +1,50 @@
+Run 17: a third antenna round on run 15's ECO database
+=======================================================
+
+Commit 0aa2ff6 on run 15's ECO database: a clone with run 15's stage
+folders from synthesis to the ECO copied in, so that ``make final`` ran
+only the final stage, the timing sessions and the GDS again. It is not a
+run from a clean checkout. Then a partial sign-off, ``signoff run
+signoff/greylock_dbe.toml --only
+antenna,electrical,slack,clocks,routing,placement``, about 12 minutes.
+
+The final stage's antenna rounds, from the flow's log::
+
+    [final    23.1 s] 63 antenna violations
+    [final   843.5 s] 4 antenna violations after round 1
+    [final  1779.0 s] 1 antenna violations after round 2
+    [final  2738.4 s] 0 antenna violations after round 3
+
+The first two rounds repeat run 15 exactly. The third put one more diode
+(197 against 196) and routed again with no router violation.
+
+Verdict of the partial sign-off::
+
+    SIGNOFF PARTIAL greylock_dbe (not signed off): 6 passed; not run: lock,
+    design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+    crossings, frozen, macros, grid, power, ir, drc, lvs, corners,
+    parasitics, sdc, constrained, exceptions, rebuilt, levels, goals,
+    faults, record
+
+==========================================  ==============  ==============
+Figure                                      Run 16          Run 17
+==========================================  ==============  ==============
+antenna nets over the ratio                 1               0
+func setup, slow corner                     +0.147 ns       +0.142 ns
+func hold, fast corner                      +0.010 ns       +0.010 ns
+shift hold, fast corner                     +0.040 ns       +0.042 ns
+capture hold, fast corner                   +0.013 ns       +0.013 ns
+slew, capacitance and fanout misses         0               0
+clock-pin slew, typical corner              85.8 ps         80.3 ps
+routing: shorts, opens, rule violations     0               0
+==========================================  ==============  ==============
+
+Not run on run 17: LVS, DRC, IR drop and the other checks left out above,
+and the project's own checks. The third round changed only the diodes and
+the routes of the nets that it repaired, and the checks that read those
+(routing, antenna, electrical, slack, clocks) were run.
+
+With runs 15 to 17, the current flow leaves no item open on run 13's
+routed database. A ``make signoff`` of the current commit from a clean
+checkout, which would rebuild the same routed database (run 13 repeated
+run 9's stages exactly at the flow's pinned thread counts), was not run.
