@@ -46,5 +46,6 @@ the routes of the nets that it repaired, and the checks that read those
 
 With runs 15 to 17, the current flow leaves no item open on run 13's
 routed database. A ``make signoff`` of the current commit from a clean
-checkout, which would rebuild the same routed database (run 13 repeated
-run 9's stages exactly at the flow's pinned thread counts), was not run.
+checkout, which is expected to rebuild the same routed database (run 13
+read the same figures as run 9 at every stage up to the routed database, at
+the flow's pinned thread counts), was not run.

@@ -25,8 +25,11 @@ capacitance miss came from a flaw of the ECO's electrical pass, which
 displaced 968 cells that it did not mean to touch (run 13); commit 2eb9a31
 mends it. Run 15 ran that ECO again on run 13's routed database, and its
 sign-off (run 16) passes both items of run 14 and fails only one net over
-the antenna ratio; commit 0aa2ff6 gives the final stage more antenna rounds
-for it (run 17). No clean-checkout run of the current commit has been made.
+the antenna ratio; commit 0aa2ff6 gives the final stage more antenna rounds,
+and a third round cleared that net (run 17, whose partial sign-off of
+antenna, electrical, slack, clocks, routing and placement passes). No
+clean-checkout run of the current commit has been made, so nothing is
+signed off yet.
 
 ## Targets and results
 
@@ -50,7 +53,7 @@ for it (run 17). No clean-checkout run of the current commit has been made.
 | scan | 16 chains, lengths within 5% | 16 chains of 542 or 543 flops, none ending on a link flop | run 13 | met |
 | shift simulation on the final netlist | every bit of every chain | passes | `make scan-shift` on run 13 | met |
 | clock-domain crossings | each listed | 11 of 11 | run 14 | met |
-| antenna | no net over the ratio | none; run 16: one net (ratio 382 against 200) | run 14 | met in run 14; open in run 16, run 17 tries more repair rounds |
+| antenna | no net over the ratio | none; run 16: one net (ratio 382 against 200); run 17: none | run 14 | met in runs 14 and 17 |
 | routing and LVS | no short or open; LVS clean | clean (macros as black boxes) | run 14 | met |
 | DRC, the kit's main rules | clean | no marker | run 14 | met; the extra rules and density not run |
 | electrical limits | slew, capacitance, fanout | one capacitance miss (377 fF against 300 fF at the slow corner), no slew or fanout miss; run 16: none | run 14 | open in run 14; met in run 16 |
@@ -79,15 +82,18 @@ Open:
 * Capture-mode hold: -0.005 ns on one input port endpoint in run 14; run 16
   reads +0.013 ns. Its cause in run 14 was not traced.
 * Antenna: one net over the ratio in run 16, after the final stage's two
-  repair rounds; commit 0aa2ff6 allows up to four (run 17).
+  repair rounds; commit 0aa2ff6 allows up to four, and run 17 cleared it in
+  the third.
 * Sign-off of the current commit from a clean checkout: not run. Runs 15
-  and 16 started from run 13's routed database, so they are trials, and
-  release 1.0 waits for that run.
+  to 17 started from run 13's databases, so they are trials, and run 17's
+  sign-off left out LVS, DRC, IR drop and the function checks. Release 1.0
+  waits for that run.
 * The cell count, above the plan's 33,000.
 * The kit's extra DRC rules and density checks are not run.
 
-`signoff/pending` lists the items that the current commit is expected to
-leave open; see the closing section of the latest run record.
+`signoff/pending` is empty: runs 15 to 17 leave no item open that the
+current commit is expected to fail. A clean-checkout run that fails an item
+needs a row there with its figure and cause.
 
 ## Layout of the repository
 
