@@ -39,10 +39,10 @@ clock-pin slew, typical corner              85.8 ps         80.3 ps
 routing: shorts, opens, rule violations     0               0
 ==========================================  ==============  ==============
 
-Not run on run 17: LVS, DRC, IR drop and the other checks left out above,
-and the project's own checks. The third round changed only the diodes and
-the routes of the nets that it repaired, and the checks that read those
-(routing, antenna, electrical, slack, clocks) were run.
+A second partial sign-off, ``--only lvs,drc,ir -j 4``, about 48 minutes,
+passed all three: LVS 16 of 16 (macros as black boxes), DRC of the kit's
+main rules 3 of 3, IR drop 2 of 2. Not run on run 17: the function checks,
+the other checks left out above, and the project's own checks.
 
 With runs 15 to 17, the current flow leaves no item open on run 13's
 routed database. A ``make signoff`` of the current commit from a clean

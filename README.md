@@ -85,9 +85,10 @@ Open:
   repair rounds; commit 0aa2ff6 allows up to four, and run 17 cleared it in
   the third.
 * Sign-off of the current commit from a clean checkout: not run. Runs 15
-  to 17 started from run 13's databases, so they are trials, and run 17's
-  sign-off left out LVS, DRC, IR drop and the function checks. Release 1.0
-  waits for that run.
+  to 17 started from run 13's databases, so they are trials; run 17's
+  partial sign-offs passed antenna, electrical, slack, clocks, routing,
+  placement, LVS, DRC and IR drop, and left out the function checks.
+  Release 1.0 waits for that run.
 * The cell count, above the plan's 33,000.
 * The kit's extra DRC rules and density checks are not run.
 
