@@ -30,7 +30,7 @@ that its read-back fails.
 File                                Content
 ==================================  ==================================================================
 ``greylock_dbe.gds``                the stream with fill, as the flow writes it
-``greylock_dbe.lef``                abstract with the outline, signal and supply pins and obstructions
+``greylock_dbe.lef``                abstract with the outline, signal and supply pins, antenna figures and obstructions
 ``greylock_dbe.v``                  netlist without fill, with tie cells and antenna diodes
 ``greylock_dbe.physical.v``         netlist with all cells, fill included, and supply connections
 ``greylock_dbe.slow.spef``          parasitics at the slow corner's wire model
@@ -244,11 +244,19 @@ outline, cut back by the layer's spacing around each pin. Do not route or
 place anything on those layers inside the outline. The block contributes no
 TopMetal2, so your fill must bring TopMetal2 to its density over the block.
 
-The abstract carries no antenna figures, so the chip's antenna check cannot
-see the gates behind the block's inputs. Each input pin drives a buffer near
-its edge. Place an ``sg13g2_antennanp`` beside each input pin of the block
-and beside each chip gate that a block output drives, and check antennas on
-the chip's GDS.
+Each signal pin of the abstract carries antenna figures for the chip's
+antenna check: the gate area of the cell pins behind an input
+(``ANTENNAGATEAREA``), the diffusion area of the driver and of any diode on
+the net (``ANTENNADIFFAREA``), and the metal area of the block's own wire
+from the pin, layer by layer (``ANTENNAPARTIALMETALAREA``; via pads and cuts
+are not counted). Gate and diffusion areas are the kit's figures for the
+cells; the metal area is each routed segment's length by the layer's width.
+In run 13's layout the block's own wire from a signal pin holds up to
+about 77 um2 of metal (``core_rst_n``), and 183 um2 from ``core_clk``, and
+the inputs with the longer wires carry a diode, so the block's wire already
+takes part of the antenna ratio on the pin's layers. Check antennas on the chip's GDS with
+these figures, and place a diode beside a chip gate that a block output
+drives where the chip's wire is long.
 
 Figures
 -------

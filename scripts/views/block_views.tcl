@@ -171,6 +171,130 @@ lappend lines "  END"
 if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n[join $lines \n]\n" text]} {
     error "no obstructions in $raw"
 }
+# Antenna figures of every signal pin
+# The chip's router checks the antenna rule on each net that crosses the
+# block's edge, so each pin carries what lies behind it inside the block:
+# the gate area of the cell pins that it drives into, the diffusion of the
+# drivers and diodes on it, and its own metal area layer by layer. Gate and
+# diffusion areas are the kit's figures from the cell and macro abstracts;
+# metal area is each routed segment's length, extended by half the width at
+# both ends, by the layer's width; via pads and cuts are not counted.
+puts "views: antenna figures"
+proc lef_antenna {file table} {
+    set in [open $file]
+    set macro ""
+    set pin ""
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} continue
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+        if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+            set pin ""
+            continue
+        }
+        if {$macro ne "" && $pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([0-9.eE+-]+)} $line -> kind area]} {
+            dict set table $macro $pin $kind [expr {[dict exists $table $macro $pin $kind] ? [dict get $table $macro $pin $kind] + $area : $area}]
+        }
+    }
+    close $in
+    return $table
+}
+set antenna_table [lef_antenna $cell_lef [dict create]]
+foreach name $macros {
+    set antenna_table [lef_antenna [macro_view $name lef] $antenna_table]
+}
+
+# Metal area of a routed net by layer, in um2
+# One decoder serves every net: deleting and making one a net crashed the
+# tool after a few nets.
+set wire_decoder [odb::dbWireDecoder]
+proc net_metal_area {net} {
+    set areas [dict create]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $areas
+    }
+    set decoder $::wire_decoder
+    $decoder begin $wire
+    set layer ""
+    set width 0
+    set last ""
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set layer [$decoder getLayer]
+            set width [$layer getWidth]
+            set last ""
+        } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            # An extended point carries its extension as a third value
+            if {$opcode == $::odb::dbWireDecoder_POINT} {
+                set point [$decoder getPoint]
+            } else {
+                set point [lrange [$decoder getPoint_ext] 0 1]
+            }
+            if {$last ne "" && $layer ne ""} {
+                set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+                dict incr areas [$layer getName] [expr {($length + $width) * $width}]
+            }
+            set last $point
+        } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+            # The path goes on from the via on its other layer
+            set layer [$decoder getLayer]
+            set width [$layer getWidth]
+        }
+    }
+    set microns [dict create]
+    dict for {name area} $areas {
+        dict set microns $name [expr {$area / $::dbu / $::dbu}]
+    }
+    return $microns
+}
+
+set annotated 0
+foreach term [$block getBTerms] {
+    if {[$term getSigType] ne "SIGNAL"} continue
+    set net [$term getNet]
+    set gate 0.0
+    set diff 0.0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        set mname [$master getName]
+        set pname [[$iterm getMTerm] getName]
+        if {![dict exists $antenna_table $mname]} {
+            error "[$term getName]: no abstract of $mname to take antenna figures from"
+        }
+        if {[dict exists $antenna_table $mname $pname GATE]} {
+            set gate [expr {$gate + [dict get $antenna_table $mname $pname GATE]}]
+        }
+        if {[dict exists $antenna_table $mname $pname DIFF]} {
+            set diff [expr {$diff + [dict get $antenna_table $mname $pname DIFF]}]
+        }
+    }
+    set name [$term getName]
+    if {[$term getIoType] eq "INPUT" && $gate == 0.0} {
+        error "input $name drives no gate that the abstracts give an area for"
+    }
+    if {[$term getIoType] eq "OUTPUT" && $diff == 0.0} {
+        error "output $name has no driver that the abstracts give a diffusion area for"
+    }
+    set lines {}
+    dict for {layer area} [net_metal_area $net] {
+        lappend lines [format "    ANTENNAPARTIALMETALAREA %.4f LAYER %s ;" $area $layer]
+    }
+    if {$diff > 0.0} {
+        lappend lines [format "    ANTENNADIFFAREA %.4f ;" $diff]
+    }
+    if {$gate > 0.0} {
+        lappend lines "    ANTENNAMODEL OXIDE1 ;" [format "      ANTENNAGATEAREA %.4f ;" $gate]
+    }
+    set pattern "(\n  PIN [string map {\[ \\\[ \] \\\]} $name]\n(?:    (?:DIRECTION|USE)\[^\n\]*\n)+)"
+    if {![regsub $pattern $text "\\1[join $lines \n]\n" text]} {
+        error "no pin $name in $raw"
+    }
+    incr annotated
+}
+puts "views: antenna figures on $annotated signal pins"
+
 set out [open $out_dir/$design.lef w]
 puts -nonewline $out $text
 close $out

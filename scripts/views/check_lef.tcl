@@ -49,6 +49,29 @@ foreach {name direction} $expected {
     }
 }
 
+# Antenna figures: a gate area on every input, as the tool reads it, and a
+# diffusion area on every output, from the abstract's text
+set diffusion {}
+set in [open $lef]
+set pin ""
+while {[gets $in line] >= 0} {
+    if {[regexp {^  PIN (\S+)} $line -> pin]} continue
+    if {$pin ne "" && [regexp {^\s*ANTENNADIFFAREA\s+([0-9.]+)} $line -> area] && $area > 0} {
+        lappend diffusion $pin
+    }
+}
+close $in
+foreach {name direction} $expected {
+    set mterm [$master findMTerm $name]
+    if {$mterm eq "NULL"} continue
+    if {$direction eq "INPUT" && ![$mterm hasDefaultAntennaModel]} {
+        lappend problems "input $name has no gate area"
+    }
+    if {$direction eq "OUTPUT" && $name ni $diffusion} {
+        lappend problems "output $name has no diffusion area"
+    }
+}
+
 # Supply pins on TopMetal1 at five taps on each of two edges
 foreach {name type} {VDD POWER VSS GROUND} {
     set mterm [$master findMTerm $name]
@@ -97,5 +120,5 @@ set count [expr {[llength $expected] / 2}]
 if {[llength $problems]} {
     error "$lef:\n  [join $problems "\n  "]"
 }
-puts [format "views: %s is %.2f by %.2f um with %d signal pins, VDD and VSS on TopMetal1, obstructions on %s" \
+puts [format "views: %s is %.2f by %.2f um with %d signal pins with antenna figures, VDD and VSS on TopMetal1, obstructions on %s" \
     [file tail $lef] [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}] $count [join $covered {, }]]

@@ -33,6 +33,13 @@ awk '/^  PIN tlm_data\[5\]$/ {skip = 1} !skip {print} /^  END tlm_data\[5\]$/ {s
 expect_failure lef env LEF="$work/$design.lef" NETLIST="$VIEWS_OUT/$design.v" \
     QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $views/check_lef.tcl
 
+# Abstract without the antenna figures of one input and one output
+echo "selftest: abstract without the antenna figures of adc_h[0] and tlm_data[0]"
+awk '/^  PIN (adc_h\[0\]|tlm_data\[0\])$/ {pin = 1} /^  END / {pin = 0} !(pin && /ANTENNA/) {print}' \
+    "$VIEWS_OUT/$design.lef" > "$work/$design.lef"
+expect_failure lef-antenna env LEF="$work/$design.lef" NETLIST="$VIEWS_OUT/$design.v" \
+    QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $views/check_lef.tcl
+
 # Model with its last groups cut off
 echo "selftest: func model at the slow corner without its last 40 lines"
 lines=$(wc -l < "$VIEWS_OUT/$design.func.slow.lib")
