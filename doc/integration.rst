@@ -244,6 +244,12 @@ outline, cut back by the layer's spacing around each pin. Do not route or
 place anything on those layers inside the outline. The block contributes no
 TopMetal2, so your fill must bring TopMetal2 to its density over the block.
 
+The stream holds filler cells in the rows but no metal fill on any layer,
+and the kit's density rules have not been run on it. Metal fill of Metal1
+to TopMetal2 is the chip's: run the kit's fill over the chip's whole
+stream, inside the block's outline too, and check density there. The
+abstract's obstructions are for routing and do not keep fill out.
+
 Each signal pin of the abstract carries antenna figures for the chip's
 antenna check: the gate area of the cell pins behind an input
 (``ANTENNAGATEAREA``), the diffusion area of the driver and of any diode on
