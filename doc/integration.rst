@@ -257,7 +257,7 @@ the net (``ANTENNADIFFAREA``), and the metal area of the block's own wire
 from the pin, layer by layer (``ANTENNAPARTIALMETALAREA``; via pads and cuts
 are not counted). Gate and diffusion areas are the kit's figures for the
 cells; the metal area is each routed segment's length by the layer's width.
-In run 13's layout the block's own wire from a signal pin holds up to
+In run 18's layout the block's own wire from a signal pin holds up to
 about 77 um2 of metal (``core_rst_n``), and 183 um2 from ``core_clk``, and
 the inputs with the longer wires carry a diode, so the block's wire already
 takes part of the antenna ratio on the pin's layers. Check antennas on the chip's GDS with
@@ -267,12 +267,12 @@ drives where the chip's wire is long.
 Figures
 -------
 
-The figures below are from run 13 (the release run: the layout of commit
-445d969, built by ``make signoff`` from a clean checkout), its sign-off run
-14, and the project's scripts on run 13's database, unless a figure names
-another run. The outline, the pins and the taps are the floorplan's and read
-the same in run 9 and run 13. Refresh this section when a later layout
-replaces run 13.
+The figures below are from run 18 (the release run of release 1.0: the
+layout of commit b978d1e, built by ``make signoff`` from a clean checkout),
+its sign-off run 19, and the project's scripts on run 18's database, unless
+a figure names another run. The outline, the pins and the taps are the
+floorplan's and read the same in runs 9, 13 and 18. Refresh this section
+when a later layout replaces run 18.
 
 Outline
 ~~~~~~~
@@ -283,9 +283,9 @@ Figure                          Value                                     Source
 die                             2,395.20 by 1,719.90 um                   runs 9, 13
 core                            2,354.88 by 1,682.10 um from (20.16,      runs 9, 13
                                 18.90) um
-west pins, Metal3               y from 1,234.8 to 1,274.7 um              runs 9, 13, ``pin_order.txt``
-east pins, Metal3               y from 243.6 to 432.6 um                  runs 9, 13, ``pin_order.txt``
-south pins, Metal2              x from 1,073.76 to 1,224.96 um            runs 9, 13, ``pin_order.txt``
+west pins, Metal3               y from 1,234.8 to 1,274.7 um              runs 9, 18, ``pin_order.txt``
+east pins, Metal3               y from 243.6 to 432.6 um                  runs 9, 18, ``pin_order.txt``
+south pins, Metal2              x from 1,073.76 to 1,224.96 um            runs 9, 18, ``pin_order.txt``
 ==============================  ========================================  ==========================
 
 Supply taps
@@ -293,7 +293,7 @@ Supply taps
 
 Each range carries a pin at the north edge (y from 1,709.9 to 1,719.9 um)
 and at the south edge (y from 0 to 10 um), 20 um wide on TopMetal1
-(runs 9 and 13). Note that the two easternmost ranges are only 10 um apart, where
+(runs 9 and 18). Note that the two easternmost ranges are only 10 um apart, where
 the other pairs have 25 um between them.
 
 =====  =====================  ===========
@@ -315,7 +315,7 @@ Supply current and drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 At the slow corner (1.08 V), with the rails fed at their 20 pins. The block's
-drop is from ``make ir-maps`` and ``make shift-ir`` on run 13. Full-load
+drop is from ``make ir-maps`` and ``make shift-ir`` on run 18. Full-load
 power is read in the workload's full-load window, 2,048 ``core_clk`` cycles
 with a sample in every cycle, and shift power over the worst group's 15 ns
 slots. The currents are the power of those runs over 1.08 V, shared evenly
@@ -324,29 +324,29 @@ over ten pins a rail.
 =====================================  ==================  ==================
 Figure                                 Full load           Shift, worst group
 =====================================  ==================  ==================
-power in the window                    147.9 mW            24.8 mW (group 0)
+power in the window                    147.8 mW            24.8 mW (group 0)
 current per rail                       137 mA              23.0 mA
 current per pin                        13.7 mA             2.3 mA
 current per pin at 1.25 times          17.1 mA             2.9 mA
-block drop at 1.25 times, VDD          1.40% (15.1 mV)     0.72% (7.7 mV)
+block drop at 1.25 times, VDD          1.39% (15.0 mV)     0.72% (7.7 mV)
 block drop at 1.25 times, VSS          1.38% (14.9 mV)     0.71% (7.7 mV)
 share of the 2% that the block uses    70% VDD, 69% VSS    36% VDD, 35% VSS
-left to the chip, VDD                  0.60% (6.5 mV)      1.28% (13.9 mV)
+left to the chip, VDD                  0.61% (6.6 mV)      1.28% (13.9 mV)
 left to the chip, VSS                  0.62% (6.7 mV)      1.29% (13.9 mV)
 =====================================  ==================  ==================
 
 The sign-off command reads 148.8 mW in the workload's full-load window
-(run 14, 52,331 to 67,691 ns of its bench run). That is 0.6% above the
+(run 19, 52,331 to 67,691 ns of its bench run). That is 0.7% above the
 figure in the table and raises the current per pin by about 0.1 mA. Its own
 static analysis gives 0.73% on VDD and 0.72% on VSS at that power, below
-the 1.12% that ``make ir-maps`` gives at full load without the factor of
+the 1.11% that ``make ir-maps`` gives at full load without the factor of
 1.25, so the table keeps the larger figures.
 
 Clocks
 ~~~~~~
 
 Insertion delay in ns from the clock pin, written by ``make views`` on run
-13 (``clocks.txt``). The mean is over the flops that the clock reaches
+18 (``clocks.txt``). The mean is over the flops that the clock reaches
 directly and is the reference of the port budgets. The range covers all
 clocked pins, the SRAM clock pins included. Skew is the worst between the
 launching and capturing clock pins of one path, with the clock uncertainty
@@ -355,47 +355,41 @@ included, as ``report_clock_skew`` gives it.
 =======  ========  ============  ======  ==============  ======
 Mode     Corner    Clock         Mean    Range           Skew
 =======  ========  ============  ======  ==============  ======
-func     slow      core_clk      2.80    1.60 to 4.21    2.59
-func     slow      link_clk      1.33    0.64 to 1.45    1.17
-func     fast      core_clk      1.23    0.71 to 1.91    1.31
+func     slow      core_clk      2.80    1.60 to 4.32    2.55
+func     slow      link_clk      1.33    0.63 to 1.44    1.17
+func     fast      core_clk      1.23    0.71 to 1.90    1.30
 func     fast      link_clk      0.54    0.24 to 0.60    0.80
-shift    slow      core_clk      3.08    1.60 to 4.21    1.99
-shift    fast      core_clk      1.38    0.71 to 1.91    1.01
-capture  slow      core_clk      2.81    1.60 to 4.21    2.59
-capture  fast      core_clk      1.23    0.71 to 1.91    1.31
+shift    slow      core_clk      3.07    1.60 to 4.32    1.97
+shift    fast      core_clk      1.38    0.71 to 1.90    1.01
+capture  slow      core_clk      2.81    1.60 to 4.32    2.55
+capture  fast      core_clk      1.23    0.71 to 1.90    1.30
 =======  ========  ============  ======  ==============  ======
 
 In shift the mean is that of the flops on ``core_clk`` itself (the reset
 synchronizers and the phase counter), the range takes ``core_clk`` through
 the root gates to all groups, and the skew is the largest of the four
-group clocks (``shift_clk1`` at both corners). Run 14 passed the sign-off
+group clocks (``shift_clk1`` at both corners). Run 19 passed the sign-off
 command's port skew check in all modes at all three corners.
 
 Open items
 ~~~~~~~~~~
 
-The block is not signed off. The release run's sign-off (run 14) found no short, open or
-LVS mismatch, with the kit's SRAM macros taken as black boxes, and met every
-setup, recovery and removal check in all modes at all three corners and
-every hold check but one. The first two items below stand open in run 14. A later ECO closes both on
-the same routed database (run 16); that layout is not the release run's.
+The block is signed off: run 19 gives SIGNOFF PASS on run 18's layout. It
+found no short, open or LVS mismatch, with the kit's SRAM macros taken as
+black boxes, and met every setup, hold, recovery and removal check in all
+modes at all three corners; the worst hold is +0.010 ns (func, fast
+corner, ``scan_in[12]`` into ``u_band/band_sums[531]``). What stays open is
+outside the sign-off:
 
 ==================================  ==========================================================
 Item                                Figure
 ==================================  ==========================================================
-capacitance                         ``u_ranking/compare_value[32]`` drives 377 fF at the
-                                    slow corner against 300 fF (339 fF typical, 301 fF fast);
-                                    no slew or fanout miss (run 14)
-hold, capture mode                  -0.005 ns at the fast corner from ``cmd_valid`` into
-                                    ``u_link_bridge/u_command_fifo/packet_open``, one
-                                    endpoint (run 14)
-kit's extra DRC rules and density   not run (run 14)
+kit's extra DRC rules and density   not run (run 19 runs the main rules, 590, no marker)
 current share of each supply pin    not measured, the even share is assumed
+hold margin at the ports            +0.010 ns at the fast corner from ``scan_in[12]``, with
+                                    the block's assumed input driver; the next section
+                                    gives how much rests on that driver
 ==================================  ==========================================================
-
-The capture-mode hold miss is an input port path, timed against the port
-budget's reference flop with the block's assumed input driver; the next
-section gives how much of the port hold margin rests on that driver.
 
 Port hold without the assumed drivers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

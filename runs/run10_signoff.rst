@@ -59,16 +59,16 @@ rules clean, antenna clean, goals 4 of 4 (die area 4.12 mm2).
 
 The project's own checks on run 9's database:
 
-==================================  ==============  ==========  ======
-Check                               Figure          Limit       State
-==================================  ==============  ==========  ======
-``make scan-shift``                 16 chains pass  all         pass
-``make check-hold``                 2.03%           10%         pass
-``make idle-power``                 14.3%           15%         pass
-``make shift-ir``                   0.72%           2%          pass
-``make ir-maps`` (1.25 x full load) 1.40%           2%          pass
-``make xcheck``                     pass            pass        pass
-==================================  ==============  ==========  ======
+=====================================  ==============  ==========  ======
+Check                                  Figure          Limit       State
+=====================================  ==============  ==========  ======
+``make scan-shift``                    16 chains pass  all         pass
+``make check-hold``                    2.03%           10%         pass
+``make idle-power``                    14.3%           15%         pass
+``make shift-ir``                      0.72%           2%          pass
+``make ir-maps`` (1.25 x full load)    1.40%           2%          pass
+``make xcheck``                        pass            pass        pass
+=====================================  ==============  ==========  ======
 
 Shift hold by group at the fast corner (``make shift-hold-groups`` on run 9's
 database, minimum-capacitance extraction). The scan paths stay within their

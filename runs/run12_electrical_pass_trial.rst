@@ -74,16 +74,16 @@ wire capacitance grew by 8 to 33% between the pass's extraction and the
 last one, as the pass's routes and the later passes' hold buffers took
 their tracks:
 
-================================  ==============  ==============
-Net                               Pass (fF)       After (fF)
-================================  ==============  ==============
-``u_ranking/compare_value[47]``   266             354
-``u_ranking/arrival_address[6]``  279             323
-``u_accumulator/store_value[39]`` 296             321
-``u_ranking/write_word[98]``      278             319
-``u_ranking/history_word[21]``    261             301
-``u_ranking/encode_value[2]``     279             302
-================================  ==============  ==============
+===================================  ==============  ==============
+Net                                  Pass (fF)       After (fF)
+===================================  ==============  ==============
+``u_ranking/compare_value[47]``      266             354
+``u_ranking/arrival_address[6]``     279             323
+``u_accumulator/store_value[39]``    296             321
+``u_ranking/write_word[98]``         278             319
+``u_ranking/history_word[21]``       261             301
+``u_ranking/encode_value[2]``        279             302
+===================================  ==============  ==============
 
 Fix taken
 ---------

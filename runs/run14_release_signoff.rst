@@ -53,18 +53,18 @@ DRC of the kit's main rules (590 rules, no marker), goals 4 of 4 and faults.
 The project's own checks, each run by ``make`` in the same clone on run 13's
 database:
 
-==================================  ==============  ==========  ======
-Check                               Figure          Limit       State
-==================================  ==============  ==========  ======
-``make scan-shift``                 16 chains pass  all         pass
-``make check-hold``                 2.05% (1,534)   10%         pass
-``make xcheck``                     1,053 words,    none        pass
-                                    0 unknown
-``make idle-power``                 14.28%          15%         pass
-``make shift-ir``                   0.72%           2%          pass
-``make ir-maps`` (1.25 x full load) 1.40% VDD,      2%          pass
-                                    1.38% VSS
-==================================  ==============  ==========  ======
+=====================================  ==============  ==========  ======
+Check                                  Figure          Limit       State
+=====================================  ==============  ==========  ======
+``make scan-shift``                    16 chains pass  all         pass
+``make check-hold``                    2.05% (1,534)   10%         pass
+``make xcheck``                        1,053 words,    none        pass
+                                       0 unknown
+``make idle-power``                    14.28%          15%         pass
+``make shift-ir``                      0.72%           2%          pass
+``make ir-maps`` (1.25 x full load)    1.40% VDD,      2%          pass
+                                       1.38% VSS
+=====================================  ==============  ==========  ======
 
 Idle power: 13.196 mW of standard cells in the idle window against
 92.434 mW at full load. The IR maps' full load at its own power reads

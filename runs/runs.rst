@@ -210,3 +210,25 @@ hold slack over every mode and corner.
      - 54,055
      - 56.2%
      - `run17_antenna_rounds.rst`
+   * - 18
+     - b978d1e, clean checkout
+     - GDS (release 1.0)
+     - +0.142
+     - 0.00
+     - +0.010
+     - 0
+     - see run 19
+     - 54,055
+     - 56.2%
+     - `run18_release_checkout.rst`
+   * - 19
+     - b978d1e
+     - sign-off on run 18's GDS: SIGNOFF PASS
+     - +0.142
+     - 0.00
+     - +0.010
+     - 0
+     - clean
+     - 54,055
+     - 56.2%
+     - `run19_release_signoff.rst`

@@ -3,16 +3,16 @@ greylock_dbe,bench_band_latency_cycles,878
 greylock_dbe,bench_dump_interval_cycles,1024
 greylock_dbe,bench_full_load_end_ns,67691.2
 greylock_dbe,bench_full_load_start_ns,52331.2
-greylock_dbe,cell_area_um2,1.22371e+06
+greylock_dbe,cell_area_um2,1.22351e+06
 greylock_dbe,core_area_um2,3.96114e+06
 greylock_dbe,die_area_um2,4.1195e+06
 greylock_dbe,excepted_endpoints,304
 greylock_dbe,exceptions,12
-greylock_dbe,hold_slack_ns,-0.005055
+greylock_dbe,hold_slack_ns,0.009801
 greylock_dbe,max_delays_ns,7.5
 greylock_dbe,period_ns,7.5
-greylock_dbe,power_mw,148.841
-greylock_dbe,setup_slack_ns,0.111467
+greylock_dbe,power_mw,148.794
+greylock_dbe,setup_slack_ns,0.142167
 greylock_dbe,synth_cells,56478
 greylock_dbe,timed_endpoints,56773
-greylock_dbe,wire_length_um,3.54952e+06
+greylock_dbe,wire_length_um,3.55075e+06

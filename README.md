@@ -8,93 +8,91 @@ accumulates bin powers over 4 to 8,192 frames, flags bins that stand above the
 median of their history, and returns weighted band powers, flag masks and the
 spectrum over a 32-bit valid/ready link that also carries its configuration.
 
-![Routed block, run 13: macros tan, cell rows grey, TopMetal1 straps (VDD red, VSS blue) with Metal5 macro straps, signal pins green, supply taps black](runs/layout.png)
+![Routed block, run 18: macros tan, cell rows grey, TopMetal1 straps (VDD red, VSS blue) with Metal5 macro straps, signal pins green, supply taps black](runs/layout.png)
 
-The block is not signed off, and release 1.0 is not marked yet. The release
-run is at commit 445d969: run 13 built it with one `make signoff` from a
-clean checkout, on the 4.12 mm2 outline, and its sign-off run (run 14),
-from which the views, the IR maps and the integration notes' figures come,
-gives SIGNOFF FAIL on two items of one pin or
-endpoint each: a flop output driving 377 fF against 300 fF
-(`u_ranking/compare_value[32]`, slow corner) and a capture-mode hold miss
-of 0.005 ns at the fast corner (`cmd_valid`). Every other check passes,
-among them setup (+0.111 ns), the clock-pin slew that was open until run 10
-(84.8 ps against 150 ps), slew and fanout, routing, LVS, DRC of the kit's
-main rules, antenna and IR drop, and so do the project's own checks. The
-capacitance miss came from a flaw of the ECO's electrical pass, which
-displaced 968 cells that it did not mean to touch (run 13); commit 2eb9a31
-mends it. Run 15 ran that ECO again on run 13's routed database, and its
-sign-off (run 16) passes both items of run 14 and fails only one net over
-the antenna ratio; commit 0aa2ff6 gives the final stage more antenna rounds,
-and a third round cleared that net (run 17, whose partial sign-off of
-antenna, electrical, slack, clocks, routing and placement passes). No
-clean-checkout run of the current commit has been made, so nothing is
-signed off yet.
+**Release 1.0 is commit b978d1e, signed off: SIGNOFF PASS.** Run 18 built
+it with one `make signoff` from a clean checkout (empty build folder), on
+the 4.12 mm2 outline, and its sign-off run (run 19) gives `SIGNOFF PASS
+greylock_dbe: 29 passed; not applicable: lock, frozen, rebuilt, levels,
+record`. The lock check reads N/A only because the clone had no lock
+folder beside it; `make check` compares the limits file with the locked
+one. Every project check that `make signoff` runs after the verdict passes
+on run 18's database (the shift flush on the final netlist, hold-buffer
+area, the four-state run, idle power, shift IR drop, the IR maps and the
+read-back of every view), and it writes the shift-hold-by-group and tie
+reports. The figures below come from runs 18 and 19 unless a row names
+another run.
+
+The abstract of the hand-off views gained antenna figures on its signal
+pins after the release (commit 26ba8e8; it and commit cbebdb1 change only
+the views' scripts and the integration notes). The release's views were
+built by `make views` at commit cbebdb1 on a copy of run 18's build folder,
+where make rebuilt the views alone, since no input of a flow stage had
+changed; each view was read back and `make views-selftest` passed.
 
 ## Targets and results
 
 | Target | Required | Measured | Source | State |
 | --- | --- | --- | --- | --- |
-| dump interval, shortest dump | at most 1,030 core cycles | 1,024 | bench `+test=workload`, run 14 | met |
-| band packet after a dump's last sample | at most 1,200 core cycles | 878 | bench `+test=workload`, run 14 | met |
-| bench runs on RTL and on both netlists | all pass | bench 15 of 15; gatesim 22 of 22 | run 14 | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | run 14 | met |
-| line and branch coverage | 90% each | 100% and 100%, with four written exclusions | run 14 | met |
-| logic cells | about 33,000 (planned) | 54,055 at `HISTORY_DEPTH` 9 | `make synth` at commit f840df5, the same in run 13 | open, planned size corrected to about 54,000 |
-| routed setup slack, func, slow corner | at least 0 | +0.111 ns (run 16: +0.147 ns) | run 14 | met |
-| routed hold and removal, every mode and corner | at least 0 | hold -0.005 ns (capture, fast corner, `cmd_valid`); run 16: +0.010 ns | run 14 | open in run 14; met in run 16 |
-| static IR drop at full-load power, slow corner | at most 1.6% (sign-off) | 0.73% at 148.8 mW, the workload's full-load window | run 14 | met |
-| static IR drop at 1.25 times full load | at most 2% | 1.40% VDD, 1.38% VSS; maps in `runs/ir/` | `make ir-maps` on run 13 | met |
-| static IR drop in shift | at most 2% at 1.25 times the worst group's slot current | 0.72% | `make shift-ir` on run 13 | met |
-| idle power | at most 15% of full load | 14.3% | `make idle-power` on run 13 | met |
-| hold buffers | at most 10% of cell area | 2.05% (1,534 buffers) | `make check-hold` on run 13 | met |
-| utilization | 52% within 1 point at placement | 52.1% placed, 56.2% routed | run 13 | met |
-| outline | die area 4.0 to 4.2 mm2, 1.4:1 | 2,395.20 by 1,719.90 um, 4.12 mm2 | run 14 (goals) | met |
-| scan | 16 chains, lengths within 5% | 16 chains of 542 or 543 flops, none ending on a link flop | run 13 | met |
-| shift simulation on the final netlist | every bit of every chain | passes | `make scan-shift` on run 13 | met |
-| clock-domain crossings | each listed | 11 of 11 | run 14 | met |
-| antenna | no net over the ratio | none; run 16: one net (ratio 382 against 200); run 17: none | run 14 | met in runs 14 and 17 |
-| routing and LVS | no short or open; LVS clean | clean (macros as black boxes) | run 14 | met |
-| DRC, the kit's main rules | clean | no marker | run 14 | met; the extra rules and density not run |
-| electrical limits | slew, capacitance, fanout | one capacitance miss (377 fF against 300 fF at the slow corner), no slew or fanout miss; run 16: none | run 14 | open in run 14; met in run 16 |
-| clock-pin slew | 150 ps at the typical corner | 84.8 ps, no flop over | run 14 | met |
+| dump interval, shortest dump | at most 1,030 core cycles | 1,024 | bench `+test=workload`, run 19 | met |
+| band packet after a dump's last sample | at most 1,200 core cycles | 878 | bench `+test=workload`, run 19 | met |
+| bench runs on RTL and on both netlists | all pass | bench 15 of 15; gatesim 22 of 22 | run 19 | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | run 19 | met |
+| line and branch coverage | 90% each | 100% and 100%, with four written exclusions | run 19 | met |
+| logic cells | about 33,000 (planned) | 54,055 at `HISTORY_DEPTH` 9, within the ceiling of 66,000 | run 19 (size) | met against the ceiling; the plan's 33,000 is exceeded |
+| routed setup slack, every mode and corner | at least 0 | +0.142 ns (func, slow corner) | run 19 | met |
+| routed hold and removal, every mode and corner | at least 0 | hold +0.010 ns (func, fast corner), +0.013 ns in capture, +0.042 ns in shift; removal +0.165 ns | run 19 | met |
+| static IR drop at full-load power, slow corner | at most 1.6% (sign-off) | 0.73% VDD, 0.72% VSS at 148.8 mW, the workload's full-load window | run 19 | met |
+| static IR drop at 1.25 times full load | at most 2% | 1.39% VDD, 1.38% VSS; maps in `runs/ir/` | `make ir-maps` on run 18 | met |
+| static IR drop in shift | at most 2% at 1.25 times the worst group's slot current | 0.72% | `make shift-ir` on run 18 | met |
+| idle power | at most 15% of full load | 14.24% | `make idle-power` on run 18 | met |
+| hold buffers | at most 10% of cell area | 2.04% (1,532 buffers) | `make check-hold` on run 18 | met |
+| utilization | 52% within 1 point at placement | 52.1% placed, 56.2% routed | run 18 | met |
+| outline | die area 4.0 to 4.2 mm2, 1.4:1 | 2,395.20 by 1,719.90 um, 4.12 mm2 | run 19 (goals) | met |
+| scan | 16 chains, lengths within 5% | 16 chains of 542 or 543 flops, none ending on a link flop | run 18 | met |
+| shift simulation on the final netlist | every bit of every chain | passes, 0 wrong bits | `make scan-shift` on run 18 | met |
+| clock-domain crossings | each listed | 11 of 11 | run 19 | met |
+| antenna | no net over the ratio | none | run 19 | met |
+| routing and LVS | no short or open; LVS clean | clean (macros as black boxes) | run 19 | met |
+| DRC, the kit's main rules | clean | no marker (590 rules) | run 19 | met; the extra rules and density not run |
+| electrical limits | slew, capacitance, fanout | no miss at any corner | run 19 | met |
+| clock-pin slew | 150 ps at the typical corner | 80.3 ps, no pin over | run 19 | met |
 
 Figures from runs are recorded in `runs/runs.rst`, with a record of each run
 that decided something. `runs/signoff.csv` is written by `signoff run
---record` and holds the figures of run 14. The pictures in `runs/ir/` are
-written by `make ir-maps` on run 13's database, and `runs/layout.png` by
+--record` and holds the figures of run 19. The pictures in `runs/ir/` are
+written by `make ir-maps` on run 18's database, and `runs/layout.png` by
 `make layout-picture` on it.
 
 ### Closed and open
 
-Closed by run 14, the release run: routed setup, hold and removal in func
-and shift, slew and fanout at every corner, the clock-pin slew (the ECO's
-electrical pass gives slow clock pins their own buffers), routing and LVS,
-antenna, clock fanout, the outline goal, the bench and gate-level runs,
-coverage, mutants, equivalence, crossings, the power grid and IR drop, idle
-power, hold-buffer area, the scan flush and the kit's main DRC rules.
+Closed by runs 18 and 19: every check of the sign-off command (setup, hold,
+recovery and removal in all modes at all corners, slew, capacitance and
+fanout, the clock-pin slew, port skew, routing and LVS, antenna, the kit's
+main DRC rules, the power grid and IR drop, the bench and gate-level runs,
+coverage, mutants, equivalence, crossings and the outline goal), and every
+project check (the scan flush on the final netlist, hold-buffer area, the
+four-state run, idle power, shift IR drop, the IR maps at 1.25 times full
+load). The two items that run 14 failed (a capacitance miss caused by the
+ECO's electrical pass displacing cells, fixed by commit 2eb9a31, and a
+capture hold miss of 0.005 ns) and the antenna net of run 16 (fixed by
+commit 0aa2ff6's extra antenna rounds) pass in run 19.
 
-Open:
+Open, none of them a sign-off item:
 
-* Capacitance: one flop output over 300 fF in run 14, caused by the
-  electrical pass displacing cells that it did not touch (run 13). Fixed by
-  commit 2eb9a31: run 16 has no electrical miss.
-* Capture-mode hold: -0.005 ns on one input port endpoint in run 14; run 16
-  reads +0.013 ns. Its cause in run 14 was not traced.
-* Antenna: one net over the ratio in run 16, after the final stage's two
-  repair rounds; commit 0aa2ff6 allows up to four, and run 17 cleared it in
-  the third.
-* Sign-off of the current commit from a clean checkout: not run. Runs 15
-  to 17 started from run 13's databases, so they are trials; run 17's
-  partial sign-offs passed antenna, electrical, slack, clocks, routing,
-  placement, LVS, DRC and IR drop, and left out the function checks.
-  Release 1.0 waits for that run.
-* The cell count, above the plan's 33,000.
-* The kit's extra DRC rules and density checks are not run.
+* The cell count, 54,055 against the plan's 33,000 (within the ceiling of
+  66,000 that the limits set).
+* The kit's extra DRC rules (left out, as at a release of a design over
+  10,000 cells, after they ran past an hour on this die in run 4) and its
+  density rules are not run. The stream has no metal fill; the integration
+  notes leave fill and density to the chip.
+* The cause of run 14's capture hold miss was not traced; the same path
+  reads +0.013 ns or more in runs 16, 17 and 19, whose ECO and final stage
+  differ from run 13's.
+* The current share of each supply pin is not measured; the integration
+  notes assume an even share.
 
-`signoff/pending` is empty: runs 15 to 17 leave no item open that the
-current commit is expected to fail. A clean-checkout run that fails an item
-needs a row there with its figure and cause.
+`signoff/pending` is empty: run 19 leaves no item open.
 
 ## Layout of the repository
 
@@ -162,8 +160,10 @@ Other targets:
 
 A stage is rebuilt only when the hash of its inputs changes. `build/` can be a
 link to a cache folder; a clean checkout rebuilds everything from committed
-files. From synthesis to GDS takes about two hours on eight cores, most of it
-in detailed routing.
+files. From synthesis to GDS takes about two and a half hours on this
+machine's 15 cores (run 18), most of it in detailed routing and the antenna
+rounds; the sign-off command then takes about 40 minutes and the project's
+checks and views about an hour.
 
 `HISTORY_DEPTH` is 9 (specification, section Sizing). The cases in
 `tests/cases/` are generated for that depth, and the bench stops with a clear
