@@ -3,7 +3,7 @@
 HISTORY_DEPTH ?= 9
 SIGNOFF_CONFIG := signoff/greylock_dbe.toml
 
-.PHONY: all check signoff-bench mutants early signoff xcheck
+.PHONY: all check signoff-bench mutants early signoff release-signoff xcheck
 
 all: place
 
@@ -12,6 +12,7 @@ include tb/bench.mk
 include scripts/targets/targets.mk
 include scripts/reports.mk
 include scripts/views/views.mk
+include eco/eco.mk
 
 # Run the sign-off command on the sources alone
 signoff-bench:
@@ -24,12 +25,15 @@ mutants:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 
-# Build to GDS, run every check of the sign-off command and record its
-# figures, then the project's own checks
+# Build release 1.0 to GDS, sign it off beside the ECO 1 stage, then sign
+# off ECO 1 and run the project's own checks on its database
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --record
-	$(MAKE) scan-shift check-hold xcheck idle-power shift-ir ir-maps
-	$(MAKE) layout-picture shift-hold-groups tie-report views
+	$(MAKE) -j2 release-signoff eco1-final
+	$(MAKE) eco1-signoff
+	$(MAKE) eco1-checks
+
+release-signoff: final
+	signoff run $(SIGNOFF_CONFIG) --record -j 6
 
 # Four-state run: no control output may be unknown after reset
 XCHECK_SRAMS := $(addprefix $(SRAM_MODELS)/,$(SRAM_FILES))

@@ -1,0 +1,126 @@
+# ECO 1: calibration dumps, on release 1.0's final database
+
+ECO_BUILD := build/greylock_dbe_eco1
+ECO_SRC := $(ECO_BUILD)/src
+ECO_CONFIG := signoff/greylock_dbe_eco1.toml
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
+ECO_CHANGED_MODULES := $(sort $(basename $(notdir $(shell sed -n 's|^+++ b/rtl/\([a-z_0-9]*\.sv\).*|\1|p' eco/rtl.patch))))
+ECO_RTL_GLOB := $(ECO_SRC)/rtl/*.sv
+ECO_SYNTH := $(ECO_BUILD)/synth/$(BLOCK).v
+ECO_SPLICE := $(ECO_BUILD)/splice/$(BLOCK).odb
+ECO_PLACED := $(ECO_BUILD)/place/$(BLOCK).odb
+ECO_FINAL_ODB := $(ECO_BUILD)/final/$(BLOCK).odb
+ECO_CHAINS := $(ECO_BUILD)/scan/chains.txt
+ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_MACRO_LIBS = $(MACRO_NAMES:%=$(SRAM_DIR)/lib/%_slow_1p08V_125C.lib)
+ECO_JSON = yosys -q -p "read_liberty -lib $(ECO_LIBERTY); $(foreach lib,$(ECO_MACRO_LIBS),read_liberty -lib $(lib);) \
+	read_verilog $(1); hierarchy -top $(BLOCK); write_json $(2)"
+
+.PHONY: eco1-sources eco1-synth eco1-splice eco1-place eco1-prove-selftest eco1-final eco1-bench \
+	eco1-signoff eco1-checks eco1-xcheck eco1-scan-shift
+
+# Patched sources
+# rtl/, tb/ and model/ stay as release 1.0 has them, and the patches apply
+# to a copy, which the ECO level's design.json names.
+eco1-sources: $(ECO_SRC)/applied
+
+$(ECO_SRC)/inputs: FORCE
+	$(call hash_inputs,$(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py) $(ECO_PATCHES))
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+	@echo "eco1: sources patched in $(ECO_SRC)"
+
+# Synthesis of the patched RTL, with the release's mapping of the modules
+# that the patch leaves alone
+eco1-synth: $(ECO_SYNTH)
+
+$(ECO_BUILD)/synth/inputs: $(ECO_SRC)/applied $(SYNTH_NETLIST) FORCE
+	$(call hash_inputs,$(RTL_FILES) $(ECO_RTL_GLOB) eco/synth.tcl flow/synth.tcl $(SETUP_FILES),HISTORY_DEPTH=$(HISTORY_DEPTH))
+
+$(ECO_SYNTH): $(ECO_BUILD)/synth/inputs
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	BUILD_DIR=$(ECO_BUILD) ECO_RTL_FILES="$$(echo $(ECO_RTL_GLOB))" ECO_CHANGED_MODULES="$(ECO_CHANGED_MODULES)" \
+	    yosys -q -l $(ECO_BUILD)/logs/synth.log -c eco/synth.tcl
+	cmp -s $(ECO_BUILD)/synth/release.v $(SYNTH_NETLIST) \
+	    || { echo "eco1: the release RTL maps differently from release 1.0's netlist"; exit 1; }
+	$(call ECO_JSON,$(ECO_BUILD)/synth/release.v,$(ECO_BUILD)/synth/release.json)
+	$(call ECO_JSON,$@,$(ECO_BUILD)/synth/$(BLOCK).json)
+
+# Splice, placement of the new cells, and the proof before routing
+eco1-splice: $(ECO_SPLICE)
+eco1-place: $(ECO_PLACED)
+
+$(ECO_BUILD)/splice/inputs: $(ECO_SYNTH) $(FINAL_GDS) FORCE
+	$(call hash_inputs,$(ECO_SYNTH) $(FINAL_ODB) $(BUILD_DIR)/scan/chains.txt eco/splice.py eco/netlist.py $(SETUP_FILES))
+
+$(ECO_SPLICE): $(ECO_BUILD)/splice/inputs
+	ECO_BASE_ODB=$(FINAL_ODB) ECO_RELEASE_JSON=$(ECO_BUILD)/synth/release.json \
+	ECO_PATCHED_JSON=$(ECO_BUILD)/synth/$(BLOCK).json ECO_CHAINS_IN=$(BUILD_DIR)/scan/chains.txt \
+	ECO_OUT_DIR=$(ECO_BUILD)/splice ECO_LIBERTY=$(ECO_LIBERTY) \
+	    openroad -python -exit -no_splash eco/splice.py > $(ECO_BUILD)/logs/splice.log 2>&1 \
+	    || { tail -30 $(ECO_BUILD)/logs/splice.log; exit 1; }
+	@grep "eco1 splice" $(ECO_BUILD)/logs/splice.log
+	@mkdir -p $(ECO_BUILD)/scan
+	cp $(ECO_BUILD)/splice/chains.txt $(ECO_CHAINS)
+
+$(ECO_BUILD)/place/inputs: $(ECO_SPLICE) FORCE
+	$(call hash_inputs,$(ECO_SPLICE) eco/place.tcl eco/prove.py eco/netlist.py flow/cell_places.tcl $(SETUP_FILES))
+
+$(ECO_PLACED): $(ECO_BUILD)/place/inputs
+	BUILD_DIR=$(ECO_BUILD) ECO_SPLICE_DIR=$(ECO_BUILD)/splice \
+	    $(OPENROAD) -log $(ECO_BUILD)/logs/place.log eco/place.tcl
+	$(call ECO_JSON,$(ECO_BUILD)/place/$(BLOCK).v,$(ECO_BUILD)/place/$(BLOCK).json)
+	python3 eco/prove.py --reference $(ECO_BUILD)/synth/$(BLOCK).json \
+	    --implementation $(ECO_BUILD)/place/$(BLOCK).json --liberty $(ECO_LIBERTY) \
+	    --report $(ECO_BUILD)/reports/eco1.prove.txt
+
+# The proof must fail on release 1.0's own netlist, which lacks the change
+eco1-prove-selftest: $(ECO_SYNTH) $(FINAL_GDS)
+	@mkdir -p $(ECO_BUILD)/selftest
+	$(call ECO_JSON,$(BUILD_DIR)/final/$(BLOCK).v,$(ECO_BUILD)/selftest/release_final.json)
+	@if python3 eco/prove.py --reference $(ECO_BUILD)/synth/$(BLOCK).json \
+	    --implementation $(ECO_BUILD)/selftest/release_final.json --liberty $(ECO_LIBERTY) \
+	    --report $(ECO_BUILD)/selftest/prove.txt > $(ECO_BUILD)/selftest/prove.log 2>&1; then \
+	    echo "selftest: the proof passed release 1.0's netlist"; exit 1; \
+	else echo "selftest: failed as it must: $$(grep FAIL $(ECO_BUILD)/selftest/prove.log)"; fi
+
+-include eco/finish.mk
+
+# Bench of the patched design, as the ECO level's sign-off runs it
+eco1-bench: eco1-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench
+
+# Four-state run on the patched RTL
+eco1-xcheck: eco1-sources
+	@mkdir -p $(ECO_BUILD)/xcheck
+	iverilog -g2012 -DFUNCTIONAL -o $(ECO_BUILD)/xcheck/xcheck.vvp -s xcheck_tb \
+		$(ECO_RTL_GLOB) tb/models/kit_cells.sv $(XCHECK_SRAMS) tests/xcheck/xcheck_tb.sv \
+		> $(ECO_BUILD)/xcheck/compile.log 2>&1 || { grep -v "sorry: constant selects" $(ECO_BUILD)/xcheck/compile.log | tail -20; exit 1; }
+	vvp -n $(ECO_BUILD)/xcheck/xcheck.vvp | tee $(ECO_BUILD)/xcheck/run.log | grep XCHECK
+	@grep -q "^XCHECK PASS" $(ECO_BUILD)/xcheck/run.log
+
+# Shift flush through the ECO's chains on its final netlist
+eco1-scan-shift: $(ECO_FINAL_ODB)
+	python3 tests/scan/run_shift.py --odb $(ECO_FINAL_ODB) --chains $(ECO_CHAINS)
+
+# Sign-off of the ECO and the project's own checks on its database
+eco1-signoff: $(ECO_FINAL_ODB) eco1-sources
+	signoff run $(ECO_CONFIG) --record
+
+ECO_TARGETS = TARGET_DATABASE=$(ECO_FINAL_ODB) TARGET_CHAINS=$(ECO_CHAINS) TARGET_BUILD=build/targets_eco1
+ECO_REPORTS = REPORT_FINAL_DIR=$(ECO_BUILD)/final REPORT_SCAN_DIR=$(BUILD_DIR)/scan REPORT_DIR=$(ECO_BUILD)/reports
+ECO_VIEWS = VIEWS_FINAL=$(ECO_BUILD)/final VIEWS_OUT=$(ECO_BUILD)/views VIEWS_SCAN_CHAINS=$(ECO_CHAINS)
+
+eco1-checks: $(ECO_FINAL_ODB)
+	$(MAKE) eco1-scan-shift
+	$(MAKE) check-hold HOLD_DATABASE=$(ECO_FINAL_ODB)
+	$(MAKE) eco1-xcheck
+	$(MAKE) idle-power shift-ir ir-maps $(ECO_TARGETS)
+	$(MAKE) layout-picture shift-hold-groups tie-report $(ECO_REPORTS)
+	$(MAKE) views $(ECO_VIEWS)
