@@ -85,7 +85,8 @@
       "+test=history",
       "+test=commands",
       "+test=link_reset",
-      "+test=table_packets"
+      "+test=table_packets",
+      "+test=calibration"
     ]
   },
   "spec": "doc/specification.rst",

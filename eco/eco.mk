@@ -17,7 +17,7 @@ ECO_JSON = yosys -q -p "read_liberty -lib $(ECO_LIBERTY); $(foreach lib,$(ECO_MA
 	read_verilog $(1); hierarchy -top $(BLOCK); write_json $(2)"
 
 .PHONY: eco1-sources eco1-synth eco1-splice eco1-place eco1-prove-selftest eco1-final eco1-bench \
-	eco1-signoff eco1-checks eco1-xcheck eco1-scan-shift
+	eco1-signoff eco1-checks eco1-xcheck eco1-scan-shift eco1-pin-order eco1-pin-order-selftest
 
 # Patched sources
 # rtl/, tb/ and model/ stay as release 1.0 has them, and the patches apply
@@ -124,3 +124,33 @@ eco1-checks: $(ECO_FINAL_ODB)
 	$(MAKE) idle-power shift-ir ir-maps $(ECO_TARGETS)
 	$(MAKE) layout-picture shift-hold-groups tie-report $(ECO_REPORTS)
 	$(MAKE) views $(ECO_VIEWS)
+	$(MAKE) eco1-pin-order eco1-pin-order-selftest eco1-prove-selftest
+
+# Pin order of the ECO's views against release 1.0's
+# The release's pin order is written by the views' own script from its
+# final database, and every line below the header must be the same.
+ECO_RELEASE_PINS := $(BUILD_DIR)/views.pins
+ECO_PIN_ORDER = tail -n +4 $(1) > $(1).body; tail -n +4 $(2) > $(2).body; \
+	diff $(1).body $(2).body > /dev/null
+
+$(ECO_RELEASE_PINS)/pin_order.txt: $(FINAL_ODB)
+	@mkdir -p $(ECO_RELEASE_PINS).work
+	BLOCK=$(BLOCK) BUILD_DIR=$(ECO_RELEASE_PINS).work VIEWS_FINAL=$(BUILD_DIR)/final VIEWS_OUT=$(ECO_RELEASE_PINS) \
+	VIEWS_WORK=$(ECO_RELEASE_PINS).work VIEWS_SCAN_CHAINS=$(BUILD_DIR)/scan/chains.txt \
+	    $(OPENROAD) scripts/views/block_views.tcl > $(ECO_RELEASE_PINS).work/block_views.log 2>&1 \
+	    || { tail -20 $(ECO_RELEASE_PINS).work/block_views.log; exit 1; }
+
+eco1-pin-order: $(ECO_RELEASE_PINS)/pin_order.txt
+	@test -f $(ECO_BUILD)/views/pin_order.txt || { echo "eco1: no pin order in $(ECO_BUILD)/views"; exit 1; }
+	@if $(call ECO_PIN_ORDER,$(ECO_RELEASE_PINS)/pin_order.txt,$(ECO_BUILD)/views/pin_order.txt); then \
+	    echo "eco1: pin order equal to release 1.0's"; \
+	else echo "eco1: pin order differs from release 1.0's"; exit 1; fi
+
+# The comparison must fail on a pin order with two pins swapped
+eco1-pin-order-selftest: eco1-pin-order
+	@mkdir -p $(ECO_BUILD)/selftest
+	awk 'NR == 10 {held = $$0; next} NR == 11 {print; print held; next} {print}' \
+	    $(ECO_BUILD)/views/pin_order.txt > $(ECO_BUILD)/selftest/pin_order.txt
+	@if $(call ECO_PIN_ORDER,$(ECO_RELEASE_PINS)/pin_order.txt,$(ECO_BUILD)/selftest/pin_order.txt); then \
+	    echo "selftest: two swapped pins passed"; exit 1; \
+	else echo "selftest: two swapped pins failed as they must"; fi

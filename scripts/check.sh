@@ -29,6 +29,9 @@ check function signoff run signoff/greylock_dbe.toml --only lock,design,bench,mu
 check flow make ci-flow
 check early signoff run signoff/greylock_dbe.toml --early build/greylock_dbe/place_global/greylock_dbe.odb -j "$jobs" --out build/signoff/check_early
 check xcheck make xcheck
+check eco1-function sh -c "make eco1-sources && signoff run signoff/greylock_dbe_eco1.toml --only lock,design,bench -j $jobs --out build/signoff/check_eco1_function"
+check eco1-early sh -c "make eco1-synth && signoff run signoff/greylock_dbe_eco1.toml --early build/greylock_dbe_eco1/synth/greylock_dbe.v -j $jobs --out build/signoff/check_eco1_early"
+check eco1-xcheck make eco1-xcheck
 
 echo "failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

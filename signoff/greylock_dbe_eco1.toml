@@ -13,9 +13,8 @@ gds = "$final/greylock_dbe.gds"
 
 # The kit's main rules only, as at a release of a design over 10,000 cells.
 # The extra-rule parts of the deck ran past an hour on this die without
-# finishing (run 4), and are left out of every run.
-[decks]
-extra_rules = false
+# finishing (run 4), so they run once outside the sign-off run, from
+# signoff/greylock_dbe_eco1_drc.toml.
 
 [[mode]]
 name = "func"
