@@ -143,3 +143,109 @@ Second reading
        command FIFO until then. A drain after an ADC gap counts as
        acquisition, and table writes are refused.
      - ``+test=commands``
+
+ECO 1 review
+------------
+
+The ECO 1 section of the plan (calibration dumps, release 1.1) was reviewed
+on its own by one reviewer who had no part in it and read the requirements,
+the plan, and release 1.0's specification, interface description, RTL and
+flow. Each finding was checked against the RTL and the run records, and
+changed the plan's ECO section and these documents as stated. The reviewer
+also worked through the fill count with a pending clear, START, STOP, drains,
+``INTEGRATION_FRAMES`` writes, either reset alone, the ``CONTROL`` range, the
+chain lengths, the ports, the pin order and the die area, and found no fault
+there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - The 4-tap filterbank builds each frame from the three before it, so
+       at 4 frames the first scene dump after a calibration integration takes
+       about a third of its power from the source. Ranked as a scene dump, it
+       enters the history or is flagged wholesale, which is the fault that
+       the ECO removes, one dump later.
+     - The dump after a calibration dump is ranked and flagged as usual, but
+       writes nothing into the history and leaves the fill count.
+     - the ECO bench's run ``+test=calibration``, with scene and calibration
+       integrations alternating at 4 frames and a calibration factor above
+       ``THRESHOLD``
+   * - E2
+     - serious
+     - A dump's ranking starts about 280 cycles after its last sample.
+       CALIBRATE written at the switch to a source lands before the previous
+       scene dump's ranking starts, so that dump is ranked as a calibration,
+       and the write that clears it lands before the calibration dump's
+       ranking. No packet shows which dump was ranked so.
+     - CALIBRATE is taken when the integration's last frame begins
+       (``integration_calibrate``) and travels with the dump to the ranking.
+     - the ECO bench's run ``+test=calibration``, with writes at integration
+       boundaries and inside the last frame
+   * - E3
+     - serious
+     - The history write enable is a macro input pin, not a register, so a
+       splice of the changed registers' cones alone keeps release 1.0's
+       enable. Calibration dumps still write back, and equivalence fails on
+       the macro pins. That cone also missed setup by 0.342 ns after routing
+       in run 9.
+     - Every changed compare point is spliced (register inputs, macro input
+       pins, outputs), and the spliced netlist is proved equivalent before
+       routing. The suppression is a register (``dump_quiet``) beside the
+       registered flag, so the enable cone keeps its depth.
+     - the ECO stage's equivalence proof before routing (``eco/prove.py``),
+       the sign-off command's equivalence check on the ECO's netlist, and
+       routed setup on the history enables
+   * - E4
+     - serious
+     - The ECO's steps went from placement straight to routing. Release 1.0
+       meets hold only with 1,531 hold buffers at +0.010 ns, the new scan
+       hops have no logic between their flops, the new net from the command
+       parser runs across the block, and a clock leaf can already drive 8
+       sinks against the fanout limit of 8.
+     - The flow's repair passes run after the splice with release 1.0's
+       cells held in place (func setup, hold and electrical, capture, and
+       shift hold at the fast corner), and each new flop takes a leaf of its
+       own branch with room within the fanout limit.
+     - the ECO's sign-off run in every mode and corner, and shift hold by
+       group on the ECO's database
+   * - E5
+     - serious
+     - Widening the ``CONTROL`` value check changes the next state of
+       ``bad_commands`` and of the ``CONTROL`` register, so their whole cones
+       are spliced, a few hundred cells added and as many swept rather than
+       the 10 to 30 first estimated. The frozen placement check then fails on
+       every swept cell that its except list does not name, and targets set
+       from the estimate fail.
+     - The ECO's own targets are set from a trial splice, and the swept cells
+       are listed by name in the except list with their reason.
+     - the ECO's sign-off run (frozen and goals), with its targets from the
+       trial splice, whose record is kept with the runs
+   * - E6
+     - minor
+     - ``THRESHOLD`` is taken at the ranking's dump start and ``CONTROL`` bit
+       0 by the telemetry builder 10 or 11 cycles later, so one pair of
+       writes can split across a dump's two settings, against release 1.0's
+       rule that a dump uses the values held when its ranking starts.
+     - The interface description states the instant at which a dump takes
+       each setting, as the RTL takes it.
+     - the ECO bench's run ``+test=calibration``, with a ``CONTROL`` write between the
+       two instants
+   * - E7
+     - minor
+     - A per-dump copy of CALIBRATE written beside the gated ``THRESHOLD``
+       copy, but hung on a free-running clock leaf, loads in every cycle, so
+       a write between the H and V passes changes the V pass, and
+       equivalence fails on that register.
+     - Each new flop hangs behind the clock gate that the RTL gives it
+       (``rank_calibrate`` and ``dump_quiet`` behind ``u_threshold_gate``),
+       or is written through an enable on a free-running clock.
+     - the equivalence checks on the ECO's netlist, and the ECO bench's
+       ``+test=calibration`` run with a write between the H and V passes

@@ -81,20 +81,42 @@ Address  Name                  Bits   Reset    Meaning
 =======  ====================  =====  =======  ==================================================
 0x00     INTEGRATION_FRAMES    13:0   4        frames per integration, 4 to 8,192
 0x01     THRESHOLD             11:0   48       flag multiple of the median, 4 fraction bits (3.0)
-0x02     CONTROL               0      0        bit 0: send a spectrum packet at every dump, the
-                                               value must be 0 or 1
+0x02     CONTROL               1:0    0        bit 0 sends a spectrum packet at every dump, bit 1
+                                               (CALIBRATE) marks a calibration integration, the
+                                               value must be 0 to 3
 =======  ====================  =====  =======  ==================================================
 
 ``INTEGRATION_FRAMES`` can be written only while stopped. A write that changes
 its value clears the history. ``THRESHOLD`` and ``CONTROL`` can be written at
-any time, and each dump uses the values held when its ranking starts. The
-coefficient and weight tables are undefined after power-up. They keep their
-contents through either reset.
+any time. The coefficient and weight tables are undefined after power-up.
+They keep their contents through either reset.
+
+A dump takes each setting at its own instant, in this order:
+
+=============  ==============================================================================
+Setting        Value that a dump uses
+=============  ==============================================================================
+CONTROL bit 1  the value held in the core cycle after the rising edge that samples the first
+               ADC sample of the integration's last frame
+THRESHOLD      the value held in the ranking's dump start, the cycle in which the dump's
+               first sum (pol-bin 0) reaches the ranking, about 280 core cycles after the
+               dump's last ADC sample
+CONTROL bit 0  the value held in the cycle in which the telemetry builder receives the dump's
+               first ranked pol-bin (pol-bin 0), 10 or 11 core cycles after the ranking's
+               dump start
+=============  ==============================================================================
+
+A write that changes a register at the clock edge ending that cycle is not
+seen by the dump. The ranking reads pol-bin 0 from the history 1 or 2 cycles
+after the dump start, as the history's read and write cycles fall, and
+passes it on 9 cycles after the read. Release 1.0's description, in which
+each dump used the values held when its ranking started, was corrected to
+these instants in release 1.1.
 
 START arms the block, clears the history and the dump number, and a run starts
 at the next valid ADC sample. STOP drains the pipeline and completes when the
 drain ends. CLEAR_HISTORY clears the history. REQUEST_SPECTRUM asks for one
-spectrum packet with the next dump whose ranking starts after the command.
+spectrum packet with the next dump that takes CONTROL bit 0 after the command.
 REQUEST_STATUS writes one status packet.
 
 Telemetry packets
@@ -143,7 +165,7 @@ Word  Content
 1     bit 0 running, bit 1 draining, bit 2 history full, bits 11:8 fill count, bits 23:16 ``D``
 2     INTEGRATION_FRAMES
 3     THRESHOLD
-4     CONTROL
+4     CONTROL, bit 0 spectrum at every dump and bit 1 CALIBRATE, as last written
 5     dumps ranked since the core reset
 6     bits 15:0 ``dropped_packets``, bits 31:16 ``partial_integrations``
 7     ``discarded_samples``
@@ -162,6 +184,32 @@ With a sample on every core cycle, the band packet's header reaches
 every 1,024 core cycles, and their band and spectrum packets use 45% of the
 link.
 
+Calibration sequence
+--------------------
+
+The instrument views its calibration sources (the warm load and the noise
+diode) for whole integrations between scene integrations. You switch to a
+source at an integration boundary and write ``CONTROL`` with bit 1 set there,
+keeping bit 0 as you want it. When you return to the scene, at a later
+boundary, you write it with bit 1 clear. Each write must reach the block
+before the last frame of its integration begins, ``(INTEGRATION_FRAMES - 1) *
+256`` core cycles after the boundary (768 at 4 frames), because that is when
+the integration takes CALIBRATE. Several calibration integrations in a row each
+give a calibration dump.
+
+The band packet of a calibration dump has a zero flag mask, and its band sums
+and clean-bin counts take every bin with a nonzero weight. Its spectrum
+packet, when one is sent, carries the codes of the dump's own sums as for any
+dump. The dump after the last calibration dump, the first of the scene, is
+flagged as usual once the history is full. Neither a calibration dump nor the
+dump after it is written into the history, so the fill count in status word 1
+does not move across them, and the scene dumps that follow are ranked against
+scene dumps alone (Greylock-DBE specification, section Ranking).
+
+You need no CLEAR_HISTORY for a calibration. Release 1.0 had no calibration
+setting and needed a CLEAR_HISTORY after every change of calibration state,
+followed by a fill of ``D`` dumps without flags.
+
 Where requests meet
 -------------------
 
@@ -176,7 +224,25 @@ START while running                                      refused, counted
 STOP while stopped                                       no effect
 STOP during a dump                                       the dump completes and its packets are sent
 CLEAR_HISTORY during a dump                              applied after that dump's ranking
-THRESHOLD or CONTROL write during a dump                 used from the next dump
+THRESHOLD or CONTROL write after a dump took it          used from the next dump
+CONTROL write between THRESHOLD and bit 0 instants       bit 0 applies to that dump, while a THRESHOLD written just before
+                                                         it applies from the next dump
+CONTROL write of 4 or more                               bad, counted in ``bad_commands``, and neither bit changes
+CALIBRATE write at an integration boundary               applies to the integration that starts there, and the dump of the
+                                                         integration that ended keeps the value it took
+CALIBRATE write inside an integration's last frame       applies from the next integration
+CALIBRATE write between a dump's H and V passes          both passes use the value that the dump took, and the write applies
+                                                         from the next integration whose last frame begins after it
+CALIBRATE set during the history fill                    the calibration dump and the dump after it leave the fill count, so
+                                                         the history is full two dumps later, and flags stay off until then
+CLEAR_HISTORY during or after a calibration dump         the history is cleared as usual, a clear during either of the two
+                                                         dumps still sets the fill count to 0 at its end, and the fill
+                                                         starts with the first dump that is neither
+STOP and START after a calibration dump                  CALIBRATE is kept, and the first dump of the new run writes nothing
+                                                         back and leaves the fill count, which costs one dump of fill
+drain after a calibration dump                           the first dump after the drain writes nothing back and leaves the
+                                                         fill count
+drain that cuts an integration's last frame              no dump follows, and the next integration takes CALIBRATE again
 REQUEST_SPECTRUM twice before a dump                     one spectrum packet
 REQUEST_SPECTRUM when the spectrum packet does not fit   the packet is dropped and counted, and the request is used up
 REQUEST_STATUS while a dump's packets are being built    the status packet follows that dump's packets
@@ -206,6 +272,11 @@ command packet open when ``core_rst_n`` comes            the words that follow, 
 command packet open when ``link_rst_n`` comes            the link side restarts with no packet open, so you must start a
                                                          new packet after a link reset
 telemetry packet partly sent when either reset comes     an abort word (0xF0000000) with ``tlm_last`` ends it
+``core_rst_n`` alone, around a calibration dump          CALIBRATE is 0 and the rule for the dump after a calibration dump
+                                                         is cleared, so the first dump after START writes back as usual
+``link_rst_n`` alone, around a calibration dump          CALIBRATE and the rule for the dump after a calibration dump are
+                                                         kept, and the dumps are ranked as set while their packets are
+                                                         dropped
 first cycle after a reset ends                           ``cmd_ready`` and ``tlm_valid`` are low; a word offered there is
                                                          not taken
 after both resets end                                    ``cmd_ready`` rises once both crossings are empty; the first

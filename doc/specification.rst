@@ -16,8 +16,10 @@ also carries all configuration in.
 
 This document is the plan made exact. The ports, registers and packets that a
 user sees are tabulated in the interface description (Greylock-DBE interface,
-all sections). The reference for the unscramble stage is "A 1.5GS/s 4096-Point
-Digital Spectrum Analyzer for Space-Borne Applications", section Architecture.
+all sections). Release 1.1 adds calibration dumps as an ECO on release 1.0
+(section ECO 1: calibration dumps). The reference for the unscramble stage is
+"A 1.5GS/s 4096-Point Digital Spectrum Analyzer for Space-Borne
+Applications", section Architecture.
 
 Terms
 -----
@@ -172,6 +174,33 @@ The history is cleared at every START command, at every write of
 ``INTEGRATION_FRAMES`` that changes its value, and by the CLEAR_HISTORY
 command. A CLEAR_HISTORY that arrives during a dump takes effect after that
 dump's ranking ends, so that dump is ranked against the old history.
+
+A *calibration dump* is the dump of an integration that was taken with
+CALIBRATE (``CONTROL`` bit 1) set, at the instant that the interface
+description gives (section Registers). It is ranked as above with two
+changes. No bin of it is flagged, so its flag mask is zero and every bin with
+a nonzero weight is clean in its band sums and counts. No code of it is
+written back. The next ranked dump is ranked and flagged as usual (flags only
+once the history is full), but it writes nothing back either, because the
+filterbank builds its first three frames from taps that still hold
+calibration samples, about a third of its power at four frames. Neither of
+the two dumps advances the fill count. A clear that is pending at the end of
+either, or that comes with its end, still sets the count to 0.
+
+The rule follows ranked dumps, not runs. It holds across a drain, a STOP and
+START and a CLEAR_HISTORY, and only a core reset ends it. After a STOP and
+START the filterbank fills again, so there the rule is conservative and costs
+one dump of the history fill.
+
+In the ranking, the setting of a dump is copied into ``rank_calibrate`` at
+the dump start (the arrival of address 0, the same enable that takes
+``THRESHOLD``), and ``dump_quiet`` is set to this dump's setting or the
+previous ranked dump's. The flag sent to the band unit is ``rank_flag`` and
+not ``rank_calibrate``, gated after the flag register and outside the
+threshold compare. The write enable of the three history macros is
+``rank_valid`` and not ``rank_flag`` and not ``dump_quiet``, and the fill
+count advances at the end of a dump only while ``dump_quiet`` is low. The
+spectrum packet still carries the codes of the dump's own sums.
 
 Band sums
 ~~~~~~~~~
@@ -764,3 +793,95 @@ needs a reason from a report, a review or a failing test, written in its
 commit message. One such change has been made: commit f840df5 splits the
 band unit's byte multiply over two stages, for run 8's setup miss of
 0.492 ns on it.
+
+ECO 1: calibration dumps
+------------------------
+
+The instrument views its calibration sources (the warm load and the noise
+diode) for whole integrations between scene integrations, and switches at
+integration boundaries. Every bin's power then moves by about the same
+factor. Ranked against a history of scene dumps, a calibration dump of
+release 1.0 is flagged wholesale whenever that factor exceeds ``THRESHOLD``.
+When it is not flagged, its codes enter the history and move the median that
+the next scene dumps are ranked against. Release 1.1 adds the CALIBRATE
+setting and the rules of section Ranking. Packet formats and lengths, the
+spectrum packet, the rules that clear the history, drains and resets are
+unchanged.
+
+Taking the setting
+~~~~~~~~~~~~~~~~~~
+
+CALIBRATE belongs to an integration. The acquisition control takes it into
+``integration_calibrate`` at the clock edge that issues the first step of the
+integration's last frame (frame position 0), so a value written in that same
+cycle is not seen. The ranking copies ``integration_calibrate`` at the dump
+start. The next integration's last frame begins at least 1,024 steps later,
+and the dump start comes about 280 cycles after the dump's last sample, so
+one register carries the value across. Sampled at the dump start instead,
+CALIBRATE written at the switch to a source would fall on the previous dump.
+
+================================================  =======================  ===========================================
+Register                                          Clock in the RTL         Loaded with
+================================================  =======================  ===========================================
+``u_command_parser`` ``calibrate``                group 3                  bit 1 of a valid ``CONTROL`` write
+``u_acquisition_control``                         group 0                  ``calibrate``, at the first step of an
+``integration_calibrate``                                                  integration's last frame
+``u_ranking`` ``rank_calibrate``                  group 2, behind          ``integration_calibrate``, at the dump
+                                                  ``u_threshold_gate``     start
+``u_ranking`` ``dump_quiet``                      group 2, behind          ``integration_calibrate`` or the previous
+                                                  ``u_threshold_gate``     ``rank_calibrate``, at the dump start
+================================================  =======================  ===========================================
+
+All four are reset to 0 by the core reset, asserted asynchronously, and by
+nothing else. A link reset, START, STOP and CLEAR_HISTORY leave them as they
+are.
+
+Build
+~~~~~
+
+Release 1.0's RTL and scripts stay as they are, so make still builds release
+1.0's database. The RTL change and the testbench and model changes are
+patches in ``eco/``, which make applies to a copy of ``rtl/``, ``tb/`` and
+``model/``. The ECO stage then works on release 1.0's final database:
+
+1. Synthesize the patched RTL. Every module that the patch leaves alone keeps
+   release 1.0's mapping, because Yosys numbers internal names across the
+   whole design and a change in one module would remap the modules read
+   after it. The release RTL, mapped in the same session, must give release
+   1.0's netlist exactly.
+2. Splice into the database the fan-in cone of every compare point whose
+   function changes: register inputs, clock gate enables, macro input pins
+   and the block's outputs. The history macros' write enables are macro
+   pins, not registers. A net whose structure equals a release net reuses
+   that net, so only the changed part of a cone is copied.
+3. Sweep the cells that no longer drive anything.
+4. Hang each new register on the nearest leaf of its own clock branch that
+   stays within the fanout limit of 8. A register behind a clock gate in the
+   RTL takes a leaf below that gate or one of its copies. A register on a
+   free-running group clock takes the nearest leaf under any group's root,
+   as the scan stage regrouped release 1.0's registers by region.
+5. Stitch each new register into the nearest chain of its region's group,
+   between two core flops, so that no lockup latch or scan port moves.
+6. Place the new cells in the free sites nearest the cells they connect,
+   with every cell of release 1.0 locked in place.
+7. Prove the placed netlist equivalent to the patched synthesis, before
+   routing. The same proof must fail on release 1.0's own netlist.
+8. Run the flow's repair passes with release 1.0's cells held in place: func
+   setup, hold and electrical, capture, and shift hold at the fast corner.
+9. Route incrementally, repair antennas, fill, extract and stream.
+
+The write-back suppression is a register beside the registered flag, so the
+history write enable keeps the depth of its cone. That cone missed setup by
+0.342 ns after routing in run 9, before the flow's repair pass, and the
+macros are clocked early. The flag gating sits after the flag register,
+outside the threshold compare, because release 1.0's worst func path
+(+0.142 ns, run 19) ends in that compare.
+
+The ECO is signed off as its own level, ``greylock_dbe_eco1``, with the
+block's limits unchanged. Its ``[frozen]`` table holds the ports, pins, pin
+order, outline, placement and clock tree to release 1.0's final database,
+and lists the cells that the splice adds and sweeps and the new clock sinks
+with their reason. Its own targets on cells added, removed and moved and on
+nets rerouted are set from a trial splice. ``make signoff`` signs off release
+1.0, applies ECO 1 and signs it off, runs the project's own checks on ECO 1's
+database, and builds the hand-off views from it.

@@ -319,7 +319,7 @@ step(f"{len(swept)} cells swept")
 
 # Place every new cell at the middle of the cells it connects
 def neighbours(inst):
-    points = []
+    spots = []
     for iterm in inst.getITerms():
         net = iterm.getNet()
         if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
@@ -330,8 +330,8 @@ def neighbours(inst):
         for other in members:
             if other.getInst() != inst and other.getInst().isPlaced():
                 box = other.getBBox()
-                points.append(((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
-    return points
+                spots.append(((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
+    return spots
 
 
 placed = set()
@@ -339,11 +339,11 @@ for round_index in range(6):
     for inst in new_cells:
         if inst.getName() in placed and round_index == 0:
             continue
-        points = neighbours(inst)
-        if not points:
+        spots = neighbours(inst)
+        if not spots:
             continue
-        x = sum(point[0] for point in points) // len(points)
-        y = sum(point[1] for point in points) // len(points)
+        x = sum(spot[0] for spot in spots) // len(spots)
+        y = sum(spot[1] for spot in spots) // len(spots)
         inst.setLocation(int(x), int(y))
         inst.setPlacementStatus("PLACED")
         placed.add(inst.getName())
