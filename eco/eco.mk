@@ -110,7 +110,7 @@ eco1-scan-shift: $(ECO_FINAL_ODB)
 	python3 tests/scan/run_shift.py --odb $(ECO_FINAL_ODB) --chains $(ECO_CHAINS)
 
 # Sign-off of the ECO and the project's own checks on its database
-eco1-signoff: $(ECO_FINAL_ODB) eco1-sources
+eco1-signoff: eco1-final eco1-sources
 	signoff run $(ECO_CONFIG) --record
 
 ECO_TARGETS = TARGET_DATABASE=$(ECO_FINAL_ODB) TARGET_CHAINS=$(ECO_CHAINS) TARGET_BUILD=build/targets_eco1
