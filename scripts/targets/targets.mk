@@ -8,12 +8,13 @@ TARGET_THREADS ?= 4
 TARGET_TIMEOUT ?= 3600
 IDLE_POWER_LIMIT ?= 15
 IR_DROP_LIMIT ?= 2
+SUPPLY_IR_FOLDER ?= build/signoff/greylock_dbe/ir
 
 TARGET_OPTIONS = --database $(TARGET_DATABASE) --work $(TARGET_BUILD) \
 	--threads $(TARGET_THREADS) --timeout $(TARGET_TIMEOUT)
 SCAN_OPTIONS = --spef $(TARGET_SPEF) --chains $(TARGET_CHAINS)
 
-.PHONY: idle-power shift-ir ir-maps targets-selftest
+.PHONY: idle-power shift-ir ir-maps supply-current targets-selftest
 
 idle-power:
 	python3 scripts/targets/idle_power.py $(TARGET_OPTIONS) --spef $(TARGET_SPEF) --limit $(IDLE_POWER_LIMIT)
@@ -23,6 +24,11 @@ shift-ir:
 
 ir-maps:
 	python3 scripts/targets/ir_maps.py $(TARGET_OPTIONS) $(SCAN_OPTIONS) --limit $(IR_DROP_LIMIT)
+
+# Pin currents and current density from the sign-off ir check
+supply-current:
+	python3 scripts/targets/supply_current.py --ir-folder $(SUPPLY_IR_FOLDER) --database $(TARGET_DATABASE) \
+		--work $(TARGET_BUILD) --timeout $(TARGET_TIMEOUT)
 
 # Each target must fail on a bad input. The runs reuse the activity and power
 # of the good database, so only the failing step runs again.
@@ -51,4 +57,9 @@ targets-selftest:
 		> $(SELFTEST_BUILD)/ir_maps.log 2>&1; then \
 		echo "selftest: ir-maps passed without activity"; failed=1; \
 	else echo "selftest: ir-maps failed as it must: $$(tail -n 1 $(SELFTEST_BUILD)/ir_maps.log)"; fi; \
+	echo "selftest: supply current on damaged current files"; \
+	if python3 scripts/targets/supply_current.py --selftest --ir-folder $(SUPPLY_IR_FOLDER) \
+		--database $(TARGET_DATABASE) --work $(TARGET_BUILD) > $(SELFTEST_BUILD)/supply_current.log 2>&1; then \
+		echo "selftest: supply-current failed on every damaged file"; \
+	else echo "selftest: supply-current self-test failed: $$(tail -n 1 $(SELFTEST_BUILD)/supply_current.log)"; failed=1; fi; \
 	if [ $$failed -eq 0 ]; then echo "TARGETS SELFTEST PASS"; else echo "TARGETS SELFTEST FAIL"; exit 1; fi
