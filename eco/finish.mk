@@ -27,6 +27,10 @@ define eco1_hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
+# The placement stage writes the list of new cells beside its database
+$(ECO1_NEW_CELLS): $(ECO1_PLACED)
+	@test -f $@ || { echo "eco1: $(ECO1_PLACED) was written without $@"; exit 1; }
+
 $(ECO1_DIR)/eco/inputs: $(ECO1_PLACED) $(ECO1_NEW_CELLS) FORCE
 	$(call eco1_hash_inputs,$(ECO1_PLACED) $(ECO1_NEW_CELLS) eco/route.tcl eco/repair.tcl eco/electrical.tcl flow/extract.tcl $(ECO1_SETUP) $(ECO1_CONSTRAINTS))
 
