@@ -110,8 +110,8 @@ eco1-scan-shift: $(ECO_FINAL_ODB)
 	python3 tests/scan/run_shift.py --odb $(ECO_FINAL_ODB) --chains $(ECO_CHAINS)
 
 # Sign-off of the ECO and the project's own checks on its database
-eco1-signoff: eco1-final eco1-sources
-	signoff run $(ECO_CONFIG) --record
+eco1-signoff: eco1-final eco1-sources eco1-frozen
+	signoff run $(ECO_CONFIG) --record -j 6
 
 ECO_TARGETS = TARGET_DATABASE=$(ECO_FINAL_ODB) TARGET_CHAINS=$(ECO_CHAINS) TARGET_BUILD=build/targets_eco1
 ECO_REPORTS = REPORT_FINAL_DIR=$(ECO_BUILD)/final REPORT_SCAN_DIR=$(BUILD_DIR)/scan REPORT_DIR=$(ECO_BUILD)/reports
@@ -125,7 +125,7 @@ eco1-checks: $(ECO_FINAL_ODB)
 	$(MAKE) supply-current $(ECO_TARGETS) SUPPLY_IR_FOLDER=build/signoff/greylock_dbe_eco1/ir
 	$(MAKE) layout-picture shift-hold-groups tie-report $(ECO_REPORTS)
 	$(MAKE) views $(ECO_VIEWS)
-	$(MAKE) eco1-pin-order eco1-pin-order-selftest eco1-prove-selftest
+	$(MAKE) eco1-pin-order eco1-pin-order-selftest eco1-prove-selftest eco1-frozen-selftest
 
 # Pin order of the ECO's views against release 1.0's
 # The release's pin order is written by the views' own script from its
@@ -155,3 +155,34 @@ eco1-pin-order-selftest: eco1-pin-order
 	@if $(call ECO_PIN_ORDER,$(ECO_RELEASE_PINS)/pin_order.txt,$(ECO_BUILD)/selftest/pin_order.txt); then \
 	    echo "selftest: two swapped pins passed"; exit 1; \
 	else echo "selftest: two swapped pins failed as they must"; fi
+
+# Frozen table of the ECO level against release 1.0's final database
+# eco/frozen_except.py writes it from the two final databases and the
+# splice's lists; the committed copy must equal what they give.
+ECO_FROZEN := signoff/greylock_dbe_eco1_frozen.toml
+ECO_FROZEN_RUN = ECO_RELEASE_ODB=$(FINAL_ODB) ECO_FINAL_ODB=$(ECO_FINAL_ODB) ECO_SPLICE_DIR=$(1) \
+	ECO_FROZEN_TOML=$(2) openroad -python -exit -no_splash eco/frozen_except.py
+
+.PHONY: eco1-frozen eco1-frozen-update eco1-frozen-selftest
+
+eco1-frozen: $(ECO_FINAL_ODB)
+	@mkdir -p $(ECO_BUILD)/frozen
+	$(call ECO_FROZEN_RUN,$(ECO_BUILD)/splice,$(ECO_BUILD)/frozen/frozen.toml)
+	@if cmp -s $(ECO_BUILD)/frozen/frozen.toml $(ECO_FROZEN); then \
+	    echo "eco1: $(ECO_FROZEN) equals the databases' frozen table"; \
+	else diff $(ECO_FROZEN) $(ECO_BUILD)/frozen/frozen.toml | head -20; \
+	    echo "eco1: $(ECO_FROZEN) differs from the databases' frozen table (make eco1-frozen-update)"; exit 1; fi
+
+eco1-frozen-update: $(ECO_FINAL_ODB)
+	$(call ECO_FROZEN_RUN,$(ECO_BUILD)/splice,$(ECO_FROZEN))
+
+# The table's writer must fail when a release cell is gone that the splice
+# did not sweep: here the first swept cell is left off the splice's list
+eco1-frozen-selftest: $(ECO_FINAL_ODB)
+	@rm -rf $(ECO_BUILD)/selftest/splice && mkdir -p $(ECO_BUILD)/selftest/splice
+	cp $(ECO_BUILD)/splice/new_cells.txt $(ECO_BUILD)/selftest/splice/
+	tail -n +2 $(ECO_BUILD)/splice/swept_cells.txt > $(ECO_BUILD)/selftest/splice/swept_cells.txt
+	@if $(call ECO_FROZEN_RUN,$(ECO_BUILD)/selftest/splice,$(ECO_BUILD)/selftest/frozen.toml) \
+	    > $(ECO_BUILD)/selftest/frozen.log 2>&1; then \
+	    echo "selftest: the frozen table passed a release cell that nothing swept"; exit 1; \
+	else echo "selftest: failed as it must: $$(grep 'not swept:' $(ECO_BUILD)/selftest/frozen.log | head -1)"; fi

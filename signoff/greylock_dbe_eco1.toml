@@ -1,5 +1,5 @@
 # Greylock-DBE ECO 1 sign-off configuration
-include = "signoff/greylock_dbe_eco1.limits.toml"
+include = ["signoff/greylock_dbe_eco1.limits.toml", "signoff/greylock_dbe_eco1_frozen.toml"]
 design = "eco/design.json"
 
 # The layout under judgement; -D final=FOLDER points at a saved copy
@@ -68,14 +68,34 @@ patch = "tests/faults/delay_collision.patch"
 build = "make eco1-sources"
 fails = "bench"
 
-# ECO 1 against release 1.0's final database
-# The splice adds and sweeps cells by name and the new registers join the
-# clock tree; the outline, ports, pins and every other cell stay.
-[frozen]
-start = "build/greylock_dbe/final/greylock_dbe.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "cells that the ECO 1 splice adds and sweeps, the repair and antenna cells that follow it, and the new registers as clock sinks"
+# ECO 1 against release 1.0's final database: the [frozen] table, with
+# every added, swept and refilled cell by name, is generated into
+# signoff/greylock_dbe_eco1_frozen.toml (make eco1-frozen checks it)
+
+# The ECO's own size targets (review finding E5), from the trial splice of
+# run 21: 387 cells added and 160 swept by the splice, 245 release nets
+# whose wires were dropped, and no release cell moved. The repair and
+# antenna rounds that the trial did not run get room for about 110 cells
+# and for the nets that their detailed routes rip up and route again.
+[[goal]]
+figure = "cells_added"
+max = 500
+
+[[goal]]
+figure = "cells_removed"
+max = 200
+
+[[goal]]
+figure = "cells_resized"
+max = 20
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1300
 
 # Code that no input reaches
 [[coverage.exclude]]
