@@ -213,7 +213,12 @@ there.
      - The flow's repair passes run after the splice with release 1.0's
        cells held in place (func setup, hold and electrical, capture, and
        shift hold at the fast corner), and each new flop takes a leaf of its
-       own branch with room within the fanout limit.
+       own branch with room within the fanout limit. Not met in full: run
+       23's func pass upsized four release cells whose larger master did not
+       fit its site, and the placement after the repair moved them by 1.0 to
+       15.1 um; the goal of no moved cell fails on them (run 24), and the
+       fix (revert a size that does not fit, or leave release cells out of
+       sizing) is open.
      - the ECO's sign-off run in every mode and corner, and shift hold by
        group on the ECO's database
    * - E5

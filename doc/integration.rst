@@ -99,7 +99,8 @@ and drop gives the block's figures, its share of the 2% and the drop that
 is left to you.
 
 The current per pin in that table is the rail current shared evenly over
-the ten pins of the rail. The real share of each pin was not measured.
+the ten pins of the rail. The real share of each pin differs: table Supply
+current by pin gives it.
 
 Clocks
 ------
@@ -342,6 +343,44 @@ static analysis gives 0.73% on VDD and 0.72% on VSS at that power, below
 the 1.11% that ``make ir-maps`` gives at full load without the factor of
 1.25, so the table keeps the larger figures.
 
+Supply current by pin
+~~~~~~~~~~~~~~~~~~~~~
+
+``make supply-current`` (``scripts/targets/supply_current.py``) reads the
+sign-off command's per-segment current files for ``VDD`` and ``VSS`` at
+full load (release 1.1, run 24: 148.9 mW at the slow corner, 137.8 mA a
+rail) and sums the current that leaves each pin. The north pins carry more
+than the south ones, since the macros' supply straps and the busiest logic
+lie in the north half. Size each TopVia2 array and chip strap for the
+current at 1.25 times.
+
+=====  ============  ============  ===========  ===========
+Rail   Pin x (um)    Edge          Full load    1.25 times
+=====  ============  ============  ===========  ===========
+VDD    82.66         north/south   12.3/11.0    15.4/13.8
+VDD    622.66        north/south   16.7/11.1    20.9/13.9
+VDD    1,252.66      north/south   23.3/8.6     29.2/10.7
+VDD    1,792.66      north/south   27.8/10.6    34.8/13.2
+VDD    2,317.66      north/south   5.5/10.9     6.9/13.6
+VSS    37.66         north/south   11.2/8.7     14.0/10.8
+VSS    577.66        north/south   16.5/12.2    20.7/15.3
+VSS    1,207.66      north/south   23.7/9.4     29.7/11.8
+VSS    1,747.66      north/south   25.9/10.3    32.4/12.8
+VSS    2,287.66      north/south   10.1/9.8     12.6/12.3
+=====  ============  ============  ===========  ===========
+
+Currents in mA; the x range of each pin is the figure above less 10 um to
+plus 10 um. The worst pin, VDD north at 1,792.66 um, takes 20.2% of its
+rail against the even share of 10%. The same script holds every supply
+segment and via array at 1.25 times full load to the kit's average DC
+current-density limits (``DCCURRENTDENSITY`` of the technology LEF, which
+the process specification gives for 11 years at 105 C; the kit gives no
+figure at 125 C). None is over: the worst segment is a cell's Metal1 rail at
+0.902 of its limit, the worst via array a TopVia1 array over a macro's
+supply strap at 0.369, and the worst TopMetal1 pin segment at 0.116. The
+figures on cell and macro metal are upper bounds, since the solver ties a
+cell's pin shapes together. The full report is ``runs/eco1/supply_current.txt``.
+
 Clocks
 ~~~~~~
 
@@ -385,7 +424,7 @@ outside the sign-off:
 Item                                Figure
 ==================================  ==========================================================
 kit's extra DRC rules and density   not run (run 19 runs the main rules, 590, no marker)
-current share of each supply pin    not measured, the even share is assumed
+current share of each supply pin    measured for release 1.1 (table Supply current by pin)
 hold margin at the ports            +0.010 ns at the fast corner from ``scan_in[12]``, with
                                     the block's assumed input driver; the next section
                                     gives how much rests on that driver

@@ -135,7 +135,7 @@ ECO_PIN_ORDER = tail -n +4 $(1) > $(1).body; tail -n +4 $(2) > $(2).body; \
 	diff $(1).body $(2).body > /dev/null
 
 $(ECO_RELEASE_PINS)/pin_order.txt: $(FINAL_ODB)
-	@mkdir -p $(ECO_RELEASE_PINS).work
+	@mkdir -p $(ECO_RELEASE_PINS) $(ECO_RELEASE_PINS).work
 	BLOCK=$(BLOCK) BUILD_DIR=$(ECO_RELEASE_PINS).work VIEWS_FINAL=$(BUILD_DIR)/final VIEWS_OUT=$(ECO_RELEASE_PINS) \
 	VIEWS_WORK=$(ECO_RELEASE_PINS).work VIEWS_SCAN_CHAINS=$(BUILD_DIR)/scan/chains.txt \
 	    $(OPENROAD) scripts/views/block_views.tcl > $(ECO_RELEASE_PINS).work/block_views.log 2>&1 \

@@ -232,3 +232,69 @@ hold slack over every mode and corner.
      - 54,055
      - 56.2%
      - `run19_release_signoff.rst`
+   * - 20
+     - 8f365ee, clean checkout
+     - GDS of release 1.0, rebuilt from an empty build folder
+     - +0.142
+     - 0.00
+     - +0.010
+     - 0
+     - see run 22
+     - 54,055
+     - 56.2%
+     - `run20_release_rebuild.rst`
+   * - 21
+     - a65cf6c
+     - ECO 1 trial splice and placement on run 20's routed database
+     - not routed
+     -
+     -
+     -
+     - not run
+     -
+     -
+     - `run21_eco1_trial_splice.rst`
+   * - 22
+     - 8f365ee
+     - sign-off of release 1.0 on run 20: SIGNOFF PASS
+     - +0.142
+     - 0.00
+     - +0.010
+     - 0
+     - clean
+     - 54,055
+     - 56.2%
+     - `run22_release_signoff.rst`
+   * - 23
+     - 1c3eda5, 0a13637
+     - release 1.0 again from an empty build folder, then ECO 1 to GDS (release 1.1)
+     - +0.104
+     - 0.00
+     - +0.036
+     - 0
+     - see run 24
+     -
+     -
+     - `run23_eco1_stage.rst`
+   * - 24
+     - 7cbd225
+     - sign-off of ECO 1 on run 23: @@V24@@
+     - @@S24@@
+     - 0.00
+     - @@H24@@
+     - 0
+     - @@D24@@
+     -
+     -
+     - `run24_eco1_signoff.rst`
+   * - 25
+     - 7cbd225
+     - the kit's extra DRC rules on both GDS: not finished
+     -
+     -
+     -
+     -
+     - extra rules not finished
+     -
+     -
+     - `run25_extra_drc.rst`
