@@ -278,12 +278,12 @@ hold slack over every mode and corner.
      - `run23_eco1_stage.rst`
    * - 24
      - 7cbd225
-     - sign-off of ECO 1 on run 23: @@V24@@
-     - @@S24@@
+     - sign-off of ECO 1 on run 23: 28 checks passed, drc, goals, faults and record not ended at landing
+     - +0.104
      - 0.00
-     - @@H24@@
+     - +0.036
      - 0
-     - @@D24@@
+     - not ended
      -
      -
      - `run24_eco1_signoff.rst`

@@ -8,91 +8,109 @@ accumulates bin powers over 4 to 8,192 frames, flags bins that stand above the
 median of their history, and returns weighted band powers, flag masks and the
 spectrum over a 32-bit valid/ready link that also carries its configuration.
 
-![Routed block, run 18: macros tan, cell rows grey, TopMetal1 straps (VDD red, VSS blue) with Metal5 macro straps, signal pins green, supply taps black](runs/layout.png)
+![Routed block of release 1.1, run 23: macros tan, cell rows grey, TopMetal1 straps (VDD red, VSS blue) with Metal5 macro straps, signal pins green, supply taps black](runs/layout.png)
 
-**Release 1.0 is commit b978d1e, signed off: SIGNOFF PASS.** Run 18 built
-it with one `make signoff` from a clean checkout (empty build folder), on
-the 4.12 mm2 outline, and its sign-off run (run 19) gives `SIGNOFF PASS
-greylock_dbe: 29 passed; not applicable: lock, frozen, rebuilt, levels,
-record`. The lock check reads N/A only because the clone had no lock
-folder beside it; `make check` compares the limits file with the locked
-one. Every project check that `make signoff` runs after the verdict passes
-on run 18's database (the shift flush on the final netlist, hold-buffer
-area, the four-state run, idle power, shift IR drop, the IR maps and the
-read-back of every view), and it writes the shift-hold-by-group and tie
-reports. The figures below come from runs 18 and 19 unless a row names
-another run.
+**Release 1.1 is release 1.0 with ECO 1, the calibration setting
+(specification, section ECO 1: calibration dumps), built as an ECO on
+release 1.0's final database. It is not signed off.** Its sign-off run (run 24) had passed 28 checks when this was written, every one but drc, goals, faults and record, which had not ended (drc had run over 75 minutes); the goal of no moved release cell fails on the figures of the command's frozen check (4 cells moved) and stands in `signoff/pending`. Release
+1.0 (commit b978d1e) stays signed off and buildable: rtl/, tb/, model/,
+constraints/ and flow/ are as it has them, and its sign-off on a rebuild
+(runs 20 and 22) gives `SIGNOFF PASS greylock_dbe: 30 passed; not
+applicable: frozen, rebuilt, levels, record`.
 
-The abstract of the hand-off views gained antenna figures on its signal
-pins after the release (commit 26ba8e8; it and commit cbebdb1 change only
-the views' scripts and the integration notes). The release's views were
-built by `make views` at commit cbebdb1 on a copy of run 18's build folder,
-where make rebuilt the views alone, since no input of a flow stage had
-changed; each view was read back and `make views-selftest` passed.
+ECO 1's RTL, bench and model changes are patches in `eco/` that make
+applies to a copy under `build/greylock_dbe_eco1/src`. The ECO stage
+(`make eco1-final`) synthesizes the patched RTL with release 1.0's mapping
+of every module that the patch leaves alone, splices the fan-in cone of
+each changed compare point into release 1.0's final database, sweeps what
+becomes dead, places the new cells in free sites with release 1.0's cells
+locked, proves the result equivalent to the resynthesized netlist before
+routing, then repairs, routes, repairs antennas, fills, extracts and
+streams. Run 23 built release 1.0 and then ECO 1 from an empty build folder
+(the ECO stage in 34 minutes), and run 24 is the ECO level's sign-off run,
+`signoff run signoff/greylock_dbe_eco1.toml --record -j 6`, on run 23's
+database. The figures below come from runs 23 and 24 and from the project's
+checks that `make signoff` runs after it, on run 23's database, unless a
+row names another run.
 
 ## Targets and results
 
-| Target | Required | Measured | Source | State |
-| --- | --- | --- | --- | --- |
-| dump interval, shortest dump | at most 1,030 core cycles | 1,024 | bench `+test=workload`, run 19 | met |
-| band packet after a dump's last sample | at most 1,200 core cycles | 878 | bench `+test=workload`, run 19 | met |
-| bench runs on RTL and on both netlists | all pass | bench 15 of 15; gatesim 22 of 22 | run 19 | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | run 19 | met |
-| line and branch coverage | 90% each | 100% and 100%, with four written exclusions | run 19 | met |
-| logic cells | about 33,000 (planned) | 54,055 at `HISTORY_DEPTH` 9, within the ceiling of 66,000 | run 19 (size) | met against the ceiling; the plan's 33,000 is exceeded |
-| routed setup slack, every mode and corner | at least 0 | +0.142 ns (func, slow corner) | run 19 | met |
-| routed hold and removal, every mode and corner | at least 0 | hold +0.010 ns (func, fast corner), +0.013 ns in capture, +0.042 ns in shift; removal +0.165 ns | run 19 | met |
-| static IR drop at full-load power, slow corner | at most 1.6% (sign-off) | 0.73% VDD, 0.72% VSS at 148.8 mW, the workload's full-load window | run 19 | met |
-| static IR drop at 1.25 times full load | at most 2% | 1.39% VDD, 1.38% VSS; maps in `runs/ir/` | `make ir-maps` on run 18 | met |
-| static IR drop in shift | at most 2% at 1.25 times the worst group's slot current | 0.72% | `make shift-ir` on run 18 | met |
-| idle power | at most 15% of full load | 14.24% | `make idle-power` on run 18 | met |
-| hold buffers | at most 10% of cell area | 2.04% (1,532 buffers) | `make check-hold` on run 18 | met |
-| utilization | 52% within 1 point at placement | 52.1% placed, 56.2% routed | run 18 | met |
-| outline | die area 4.0 to 4.2 mm2, 1.4:1 | 2,395.20 by 1,719.90 um, 4.12 mm2 | run 19 (goals) | met |
-| scan | 16 chains, lengths within 5% | 16 chains of 542 or 543 flops, none ending on a link flop | run 18 | met |
-| shift simulation on the final netlist | every bit of every chain | passes, 0 wrong bits | `make scan-shift` on run 18 | met |
-| clock-domain crossings | each listed | 11 of 11 | run 19 | met |
-| antenna | no net over the ratio | none | run 19 | met |
-| routing and LVS | no short or open; LVS clean | clean (macros as black boxes) | run 19 | met |
-| DRC, the kit's main rules | clean | no marker (590 rules) | run 19 | met; the extra rules and density not run |
-| electrical limits | slew, capacitance, fanout | no miss at any corner | run 19 | met |
-| clock-pin slew | 150 ps at the typical corner | 80.3 ps, no pin over | run 19 | met |
+| Target | Required | Release 1.1 (ECO 1) | Release 1.0 | Source | State |
+| --- | --- | --- | --- | --- | --- |
+| dump interval, shortest dump | at most 1,030 core cycles | 1,024 | 1,024 | bench `+test=workload`, runs 24 and 19 | met |
+| band packet after a dump's last sample | at most 1,200 core cycles | 878 | 878 | bench `+test=workload`, runs 24 and 19 | met |
+| bench runs on RTL and on both netlists | all pass | bench 16 of 16; gatesim 24 of 24 | 15 of 15; 22 of 22 | runs 24 and 19 | met |
+| mutants caught | 26 of 30, 14 of 20 in control | passed (figures in run 24's report) | 28 of 30, 18 of 20 | runs 24 and 19 | met |
+| line and branch coverage | 90% each | passed, with the four written exclusions | 100% and 100% | runs 24 and 19 | met |
+| ECO proof before routing | every compare point proved | 21,137 points, 700 by z3, none undecided | | run 23 | met |
+| ECO size: cells added, removed, resized, moved; nets rerouted | at most 500, 200, 20, 0; 1,300 (from the trial splice, run 21) | 426, 160, 6, **4**, 1,046 | | run 24 (frozen) | **cells moved missed**: the func repair upsized four release cells that did not fit their sites |
+| frozen against release 1.0 | ports, pins, pin order, outline, placement and clock tree kept, except the listed cells | 7 of 7 items | | run 24 | met |
+| routed setup slack, every mode and corner | at least 0 | +0.104 ns (func, slow corner, `eco1-timing`); the command's slack check passed | +0.142 ns | runs 24 and 19 | met |
+| routed hold, every mode and corner | at least 0 | +0.036 ns (func, fast corner, `eco1-timing`); the command's slack check passed | +0.010 ns (func, fast) | runs 24 and 19 | met |
+| static IR drop at full-load power, slow corner | at most 1.6% (sign-off) | 0.73% VDD, 0.72% VSS at 148.9 mW | 0.73% at 148.8 mW | runs 24 and 19 | met |
+| static IR drop at 1.25 times full load | at most 2% | 1.40% | 1.39% | `make ir-maps` on runs 23 and 18 | met |
+| static IR drop in shift | at most 2% at 1.25 times the worst group's slot current | 0.72% | 0.72% | `make shift-ir` on runs 23 and 18 | met |
+| supply current by pin and current density | within the kit's DC limits | 5.5 to 27.8 mA a pin at full load, 34.8 mA at 1.25 times; worst segment 0.902, worst via array 0.369 of its limit | not measured | `make supply-current` on run 24's current files | met |
+| idle power | at most 15% of full load | 14.31% | 14.24% | `make idle-power` on runs 23 and 18 | met |
+| hold buffers | at most 10% of cell area | 2.05% (1,539 buffers) | 2.04% (1,532) | `make check-hold` on runs 23 and 18 | met |
+| outline | die area 4.0 to 4.2 mm2, 1.4:1 | 2,395.20 by 1,719.90 um, 4.12 mm2, unchanged | same | run 24 (goals, frozen) | met |
+| scan | 16 chains, lengths within 5% | 16 chains of 542 to 546 flops; chain 9 holds the 4 new flops | 542 or 543 | runs 23 and 18 | met |
+| shift simulation on the final netlist | every bit of every chain | passes, 0 wrong bits | passes | `make eco1-scan-shift`, `make scan-shift` | met |
+| clock-domain crossings | each listed | 11 of 11 | 11 of 11 | runs 24 and 19 | met |
+| antenna | no net over the ratio | none | none | runs 24 and 19 | met |
+| routing and LVS | no short or open; LVS clean | clean (macros as black boxes) | clean | runs 24 and 19 | met |
+| DRC, the kit's main rules | clean | not ended when this was written | no marker | runs 24 and 19 | **open** |
+| DRC, the kit's extra rules | clean | not finished (run 25) | not finished (run 25) | run 25 | **open** |
+| electrical limits | slew, capacitance, fanout | no miss at any corner | no miss | runs 24 and 19 | met |
 
 Figures from runs are recorded in `runs/runs.rst`, with a record of each run
 that decided something. `runs/signoff.csv` is written by `signoff run
---record` and holds the figures of run 19. The pictures in `runs/ir/` are
-written by `make ir-maps` on run 18's database, and `runs/layout.png` by
-`make layout-picture` on it.
+--record` and holds the figures of runs 19 (`greylock_dbe`) and 24
+(`greylock_dbe_eco1`). The pictures in `runs/ir/` are written by `make
+ir-maps` on run 18's database, and `runs/layout.png` by `make
+layout-picture` on run 23's.
 
 ### Closed and open
 
-Closed by runs 18 and 19: every check of the sign-off command (setup, hold,
-recovery and removal in all modes at all corners, slew, capacitance and
-fanout, the clock-pin slew, port skew, routing and LVS, antenna, the kit's
-main DRC rules, the power grid and IR drop, the bench and gate-level runs,
-coverage, mutants, equivalence, crossings and the outline goal), and every
-project check (the scan flush on the final netlist, hold-buffer area, the
-four-state run, idle power, shift IR drop, the IR maps at 1.25 times full
-load). The two items that run 14 failed (a capacitance miss caused by the
-ECO's electrical pass displacing cells, fixed by commit 2eb9a31, and a
-capture hold miss of 0.005 ns) and the antenna net of run 16 (fixed by
-commit 0aa2ff6's extra antenna rounds) pass in run 19.
+Closed by runs 23 and 24 and the checks after them: the ECO stage from an
+empty build folder (synthesis with release 1.0's mapping, splice, sweep,
+placement with release 1.0's cells locked, the proof before routing,
+repair, routing, antenna rounds, fill, extraction and stream); every check
+of the ECO level's sign-off run other than the goal named below; and every
+project check on run 23's database (the shift flush through the ECO's
+chains on its final netlist, hold-buffer area, the four-state run on the
+patched RTL, idle power, shift IR drop, the IR maps, supply current by pin
+and grid current density, shift hold by group, the tie report, the views
+with their read-back, the pin order against release 1.0's, and the
+self-tests of the ECO proof, the pin-order comparison and the frozen
+table's writer).
 
-Open, none of them a sign-off item:
+Open:
 
-* The cell count, 54,055 against the plan's 33,000 (within the ceiling of
-  66,000 that the limits set).
-* The kit's extra DRC rules (left out, as at a release of a design over
-  10,000 cells, after they ran past an hour on this die in run 4) and its
-  density rules are not run. The stream has no metal fill; the integration
-  notes leave fill and density to the chip.
-* The cause of run 14's capture hold miss was not traced; the same path
-  reads +0.013 ns or more in runs 16, 17 and 19, whose ECO and final stage
-  differ from run 13's.
-* The current share of each supply pin is not measured; the integration
-  notes assume an even share.
-
-`signoff/pending` is empty: run 19 leaves no item open.
+* **Release cells moved by the ECO's repair** (`signoff/pending`,
+  `greylock_dbe_eco1:goals:cells_moved`). The func repair upsized four
+  release cells whose larger master did not fit their sites, and the
+  detailed placement after it moved them by 1.0 to 15.1 um. The frozen
+  check passes, since the frozen table names them, but the goal of no moved
+  release cell (review finding E4) is missed. The fix, open, is in the
+  repair: revert a size that does not fit in place, or leave release cells
+  out of sizing.
+* **The kit's extra DRC rules** did not run to the end (run 25): on release
+  1.0's GDS the extra-rule part ran 2 hours 32 minutes on one thread
+  without ending, and the run on release 1.1's GDS had not ended when this
+  was written. The parts that ended show no marker. The density rules are
+  not run; the stream has no metal fill, and the integration notes leave
+  fill and density to the chip.
+* The rtl check of either level rests 87 of 29,590 compare points of
+  release 1.0's multiplier logic on random runs, as its note says (run 22):
+  `u_ranking.u_threshold_compare.limit` (17 bits), the filterbank's
+  `partial_low` (28), the twiddle products' carries (38),
+  `weight_difference` (2) and the power's `partial_carry` (2). ECO 1 changes
+  none of them; its own equiv check proves every point.
+* The cell count, 54,055 logic cells in release 1.0 against the plan's
+  33,000, within the ceiling of 66,000 that the limits set.
+* The cause of run 14's capture hold miss was not traced; the path reads
+  +0.013 ns or more in every later run.
 
 ## Layout of the repository
 
@@ -156,14 +174,22 @@ Other targets:
 | `make bench` | the testbench in Verilator, every run |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make xcheck` | the four-state Icarus run |
-| `make signoff` | `make final`, the full sign-off run with `--record`, then the project's own checks, reports and views above |
+| `make signoff` | `make final`, then release 1.0's sign-off run beside the ECO 1 stage, then ECO 1's sign-off run with `--record` and the project's checks, reports and views on ECO 1's database |
+| `make eco1-sources` | applies the patches in `eco/` to a copy of `rtl/`, `tb/` and `model/` under `build/greylock_dbe_eco1/src` |
+| `make eco1-final` | the ECO 1 stage on release 1.0's final database: synthesis, splice and sweep, placement of the new cells, the proof, repair passes, routing, antenna rounds, fill, extraction and GDS under `build/greylock_dbe_eco1/` |
+| `make eco1-signoff` | checks the committed frozen table against the two databases (`make eco1-frozen`), then signs off ECO 1 with `signoff/greylock_dbe_eco1.toml` |
+| `make eco1-checks` | the project's checks and the views on ECO 1's database, and the self-tests of the proof, the pin-order comparison and the frozen table's writer |
+| `make eco1-frozen-update` | writes `signoff/greylock_dbe_eco1_frozen.toml` from the two final databases |
+| `make supply-current` | current of each supply pin and the grid's current density against the kit's DC limits, from the sign-off command's current files |
 
 A stage is rebuilt only when the hash of its inputs changes. `build/` can be a
 link to a cache folder; a clean checkout rebuilds everything from committed
-files. From synthesis to GDS takes about two and a half hours on this
-machine's 15 cores (run 18), most of it in detailed routing and the antenna
-rounds; the sign-off command then takes about 40 minutes and the project's
-checks and views about an hour.
+files. From synthesis to GDS took one hour in run 23 (two and a half in run
+18, on a busier machine), and the ECO 1 stage 34 minutes; each sign-off run
+takes about 40 minutes and the project's checks and views on ECO 1 about 40.
+The kit's extra DRC rules run outside `make signoff`, by
+`signoff run signoff/greylock_dbe_eco1_drc.toml --only drc`, and take over
+two and a half hours (run 25).
 
 `HISTORY_DEPTH` is 9 (specification, section Sizing). The cases in
 `tests/cases/` are generated for that depth, and the bench stops with a clear
