@@ -1,161 +1,9 @@
 # Greylock-DBE ECO 1 sign-off configuration
-include = ["signoff/greylock_dbe_eco1.limits.toml", "signoff/greylock_dbe_eco1_frozen.toml"]
-design = "eco/design.json"
-
-# The layout under judgement; -D final=FOLDER points at a saved copy
-[vars]
-final = "build/greylock_dbe_eco1/final"
-
-[files]
-synth = "build/greylock_dbe_eco1/synth/greylock_dbe.v"
-odb = "$final/greylock_dbe.odb"
-gds = "$final/greylock_dbe.gds"
+include = ["signoff/greylock_dbe_eco1.limits.toml", "signoff/greylock_dbe_eco1_frozen.toml", "signoff/greylock_dbe_eco1_common.toml"]
 
 # The kit's main rules only, as at a release of a design over 10,000 cells.
 # The extra-rule parts of the deck ran past an hour on this die without
 # finishing (run 4), so they run once outside the sign-off run, from
-# signoff/greylock_dbe_eco1_drc.toml.
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-# Scan is stitched after synthesis
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by location after placement"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain of group 3 passes from the core clock branch to the link clock branch"
-
-# Review finding R9: the two-port wrappers' assertion must catch a
-# same-address read and write
-[[fault]]
-patch = "tests/faults/delay_collision.patch"
-build = "make eco1-sources"
-fails = "bench"
-
-# ECO 1 against release 1.0's final database: the [frozen] table, with
-# every added, swept and refilled cell by name, is generated into
-# signoff/greylock_dbe_eco1_frozen.toml (make eco1-frozen checks it)
-
-# The ECO's own size targets (review finding E5), from the trial splice of
-# run 21: 387 cells added and 160 swept by the splice, 245 release nets
-# whose wires were dropped, and no release cell moved. The repair and
-# antenna rounds that the trial did not run get room for about 110 cells
-# and for the nets that their detailed routes rip up and route again.
-[[goal]]
-figure = "cells_added"
-max = 500
-
-[[goal]]
-figure = "cells_removed"
-max = 200
-
-[[goal]]
-figure = "cells_resized"
-max = 20
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1300
-
-# Code that no input reaches
-[[coverage.exclude]]
-module = "fft_twiddle"
-text = ["real_value[16] != real_value[15]", "imaginary_value[16] != imaginary_value[15]", "16'h8000 : 16'h7fff"]
-reason = "the twiddle inputs stay within the filterbank's output range of +/-2^14, which the halving butterflies never grow, so a product with a unit-modulus twiddle never leaves 16 bits and the saturation never acts"
-
-[[coverage.exclude]]
-module = "command_parser"
-text = ["default: state <= HEADER;"]
-reason = "the state register holds one of six codes in three bits, and no input loads the two spare codes"
-
-[[coverage.exclude]]
-module = "command_parser"
-text = ["default: ;"]
-reason = "register addresses other than 0 to 2 are rejected as bad before the register write, so the default item is never reached"
-
-[[coverage.exclude]]
-module = "telemetry_builder"
-text = ["dropped_sum[16] ? 16'hffff"]
-reason = "dropped_packets saturates only after 65,535 dropped packets, far beyond any bench run"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_link_bridge.u_command_fifo.read_gray", "u_link_bridge.u_command_fifo.write_gray", "u_link_bridge.u_crossing_reset.core_request", "u_link_bridge.u_crossing_reset.link_request", "u_link_bridge.u_crossing_reset.u_core_request_sync.sync_out", "u_link_bridge.u_crossing_reset.u_link_request_sync.sync_out", "u_link_bridge.u_readout_crossing.publish_count[8]", "u_link_bridge.u_readout_crossing.publish_gray", "u_link_bridge.u_readout_crossing.read_gray"]
-reason = "Gray-coded pointers of the command FIFO and the readout buffer, and the crossing reset's requests and acknowledges, each through a synchronizer of its own; the published pointer's top bit is its Gray code's top bit"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_link_bridge.u_command_fifo.entry"]
-reason = "command FIFO words are read only below the synchronized write pointer"
-
-[[crossing]]
-scheme = "reset"
-from = ["link_rst_n"]
-to = ["u_link_reset_sync.first", "u_link_reset_sync.second"]
-modes = ["func"]
-reason = "the link reset pin into its synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_core_reset_sync.first", "u_core_reset_sync.second"]
-modes = ["func"]
-reason = "the core reset pin into its synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "link_rst_n"]
-modes = ["capture"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset directly and changes it only with the clock stopped"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync.second"]
-reason = "the synchronized core reset carried into the link domain through a synchronizer of its own"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-to = ["u_test_clock_control.phase"]
-reason = "the shift phase counter takes the reset pin directly; it selects root gates only in shift, where the tester releases reset with core_clk held"
+# signoff/greylock_dbe_eco1_drc.toml, which shares every other setting.
+[decks]
+extra_rules = false
