@@ -121,11 +121,12 @@ eco1-checks: $(ECO_FINAL_ODB)
 	$(MAKE) eco1-scan-shift
 	$(MAKE) check-hold HOLD_DATABASE=$(ECO_FINAL_ODB)
 	$(MAKE) eco1-xcheck
-	$(MAKE) idle-power shift-ir ir-maps $(ECO_TARGETS)
+	$(MAKE) idle-power shift-ir ir-maps macro-supply $(ECO_TARGETS)
 	$(MAKE) supply-current $(ECO_TARGETS) SUPPLY_IR_FOLDER=build/signoff/greylock_dbe_eco1/ir
 	$(MAKE) layout-picture shift-hold-groups tie-report $(ECO_REPORTS)
 	$(MAKE) views $(ECO_VIEWS)
 	$(MAKE) eco1-pin-order eco1-pin-order-selftest eco1-prove-selftest eco1-frozen-selftest
+	$(MAKE) targets-selftest $(ECO_TARGETS) SUPPLY_IR_FOLDER=build/signoff/greylock_dbe_eco1/ir
 
 # Pin order of the ECO's views against release 1.0's
 # The release's pin order is written by the views' own script from its

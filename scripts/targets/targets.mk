@@ -14,7 +14,7 @@ TARGET_OPTIONS = --database $(TARGET_DATABASE) --work $(TARGET_BUILD) \
 	--threads $(TARGET_THREADS) --timeout $(TARGET_TIMEOUT)
 SCAN_OPTIONS = --spef $(TARGET_SPEF) --chains $(TARGET_CHAINS)
 
-.PHONY: idle-power shift-ir ir-maps supply-current targets-selftest
+.PHONY: idle-power shift-ir ir-maps supply-current macro-supply targets-selftest
 
 idle-power:
 	python3 scripts/targets/idle_power.py $(TARGET_OPTIONS) --spef $(TARGET_SPEF) --limit $(IDLE_POWER_LIMIT)
@@ -29,6 +29,16 @@ ir-maps:
 supply-current:
 	python3 scripts/targets/supply_current.py --ir-folder $(SUPPLY_IR_FOLDER) --database $(TARGET_DATABASE) \
 		--work $(TARGET_BUILD) --timeout $(TARGET_TIMEOUT)
+
+# Vias from the grid to every SRAM macro supply pin shape, and the grid
+# straps that cross one too thinly for a via (the grid stage's PDN-0110)
+MACRO_SUPPLY = BLOCK=greylock_dbe BUILD_DIR=$(TARGET_BUILD) DATABASE=$(1) OUT=$(2).tsv \
+	openroad -exit -no_init -no_splash scripts/targets/macro_supply.tcl > $(2).log 2>&1
+
+macro-supply:
+	@mkdir -p $(TARGET_BUILD)
+	@$(call MACRO_SUPPLY,$(TARGET_DATABASE),$(TARGET_BUILD)/macro_supply) || { tail -n 3 $(TARGET_BUILD)/macro_supply.log; exit 1; }
+	@grep "^macro-supply:" $(TARGET_BUILD)/macro_supply.log
 
 # Each target must fail on a bad input. The runs reuse the activity and power
 # of the good database, so only the failing step runs again.
@@ -62,4 +72,11 @@ targets-selftest:
 		--database $(TARGET_DATABASE) --work $(TARGET_BUILD) > $(SELFTEST_BUILD)/supply_current.log 2>&1; then \
 		echo "selftest: supply-current failed on every damaged file"; \
 	else echo "selftest: supply-current self-test failed: $$(tail -n 1 $(SELFTEST_BUILD)/supply_current.log)"; failed=1; fi; \
+	echo "selftest: macro supply on a database without the VDD grid"; \
+	DATABASE=$(TARGET_DATABASE) NET=VDD OUTPUT=$(SELFTEST_BUILD)/no_vdd_grid.odb \
+		openroad -exit -no_init -no_splash scripts/targets/remove_grid.tcl > $(SELFTEST_BUILD)/remove_grid.log 2>&1 \
+		|| { echo "selftest: could not write the database without the VDD grid"; exit 1; }; \
+	if $(call MACRO_SUPPLY,$(SELFTEST_BUILD)/no_vdd_grid.odb,$(SELFTEST_BUILD)/macro_supply); then \
+		echo "selftest: macro-supply passed without the VDD grid"; failed=1; \
+	else echo "selftest: macro-supply failed as it must: $$(grep '^macro-supply:' $(SELFTEST_BUILD)/macro_supply.log | tail -n 1)"; fi; \
 	if [ $$failed -eq 0 ]; then echo "TARGETS SELFTEST PASS"; else echo "TARGETS SELFTEST FAIL"; exit 1; fi

@@ -163,7 +163,8 @@ Other targets:
 | `make idle-power` | standard-cell idle power against 15% of full load |
 | `make shift-ir` | static IR drop in shift at 1.25 times the worst group's slot current, against 2% |
 | `make ir-maps` | IR maps and a per-net table for full load and shift, full load judged at 1.25 times its steady-state power against 2% |
-| `make targets-selftest` | each of the three target scripts on a bad input, where each must fail |
+| `make macro-supply` | vias from the grid to every SRAM macro supply pin shape on Metal4, failing on a shape with none, and the straps that cross a shape too thinly for a via |
+| `make targets-selftest` | each of the five target scripts on a bad input, where each must fail |
 | `make views` | hand-off views from the final database into `build/greylock_dbe/views`: GDS, LEF abstract, Liberty for each mode at the slow and fast corner, netlists with and without physical cells, SPEF of both corners, SDC of each mode, the traced chain file and the pin order, each read back once by the tool that takes it |
 | `make views-selftest` | each view's read-back on a damaged copy, where each must fail |
 | `make layout-picture` | the routed block with macros, cell rows, straps and pins (`layout.png`), and Metal5 alone |
@@ -178,7 +179,7 @@ Other targets:
 | `make eco1-sources` | applies the patches in `eco/` to a copy of `rtl/`, `tb/` and `model/` under `build/greylock_dbe_eco1/src` |
 | `make eco1-final` | the ECO 1 stage on release 1.0's final database: synthesis, splice and sweep, placement of the new cells, the proof, repair passes, routing, antenna rounds, fill, extraction and GDS under `build/greylock_dbe_eco1/` |
 | `make eco1-signoff` | checks the committed frozen table against the two databases (`make eco1-frozen`), then signs off ECO 1 with `signoff/greylock_dbe_eco1.toml` |
-| `make eco1-checks` | the project's checks and the views on ECO 1's database, and the self-tests of the proof, the pin-order comparison and the frozen table's writer |
+| `make eco1-checks` | the project's checks and the views on ECO 1's database, and the self-tests of the target scripts, the proof, the pin-order comparison and the frozen table's writer |
 | `make eco1-frozen-update` | writes `signoff/greylock_dbe_eco1_frozen.toml` from the two final databases |
 | `make supply-current` | current of each supply pin and the grid's current density against the kit's DC limits, from the sign-off command's current files |
 
