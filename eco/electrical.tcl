@@ -304,7 +304,9 @@ foreach inst [$block getInsts] {
 step "at most $most_loads loads on a net at a new cell"
 
 # Legalize the new cells alone and route what changed
-set locked [lock_unchanged $before_cell]
+# Release cells stay at their release places, resized or not (review
+# finding E4).
+set locked [concat [lock_unchanged $before_cell] [lock_release $release]]
 detailed_placement
 unlock $locked
 check_placement -verbose

@@ -78,6 +78,7 @@ set added 0
 set resized 0
 set rerouted {}
 set release_resized {}
+set given_back {}
 if {$func_pass || $hold_slack < $hold_margin} {
     step "repair"
     remove_fillers
@@ -88,20 +89,31 @@ if {$func_pass || $hold_slack < $hold_margin} {
     # Keep every release buffer
     # repair_timing removes buffers on setup paths unless told not to. No
     # release cell may go, so the setup passes keep them all.
-    if {$pass eq "func" && $label eq "second"} {
-        repair_design
-        repair_timing -setup -skip_buffering -skip_buffer_removal -setup_margin $setup_margin -repair_tns 100
-    } elseif {$func_pass} {
-        repair_design
-        repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 2
+    # A resized release cell that no longer fits its release place gets its
+    # release master back and is kept from the resizer, and the repair runs
+    # again to find another fix; the third round's misfits stay unresized.
+    for {set round 1} {1} {incr round} {
+        if {$pass eq "func" && $label eq "second"} {
+            repair_design
+            repair_timing -setup -skip_buffering -skip_buffer_removal -setup_margin $setup_margin -repair_tns 100
+        } elseif {$func_pass} {
+            repair_design
+            repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 2
+        }
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+        set misfits [fit_release_sizes $release]
+        lappend given_back {*}$misfits
+        if {[llength $misfits] == 0 || $round == 3} break
+        step "repair round $round: [llength $misfits] resized release cells did not fit their places and have their release masters back: [lrange $misfits 0 4]"
     }
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
-    # Legalize the new and resized cells alone
-    set locked [lock_unchanged $before_cell]
+    # Legalize the new cells alone: release cells stay at their release
+    # places, resized or not (review finding E4)
+    set locked [concat [lock_unchanged $before_cell] [lock_release $release]]
     detailed_placement
     unlock $locked
     check_placement -verbose
+    clear_dont_touch $given_back
 
     lassign [cell_counts $before_cell] added resized
     set release_resized [check_release_cells $release]
@@ -147,6 +159,7 @@ foreach {name value} $after {
     lappend figures after_$name $value
 }
 lappend figures before_pins_over_limit $limits_before cells_added $added cells_resized $resized release_cells_resized [llength $release_resized] \
+    release_sizes_given_back [llength [lsort -unique $given_back]] \
     nets_rerouted [llength $rerouted] router_violations $markers antenna_violations $antennas
 write_summary $label $figures
 set flag [open $output.repaired w]

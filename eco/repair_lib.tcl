@@ -47,8 +47,10 @@ proc read_release_cells {file} {
     return $cells
 }
 
-# Release cells that are gone, that moved with their own master, and that
-# were resized
+# Release cells that are gone, that moved (with their own master or a new
+# one), and that were resized
+# A resized cell that also moved is in both lists, as the frozen check
+# counts it.
 proc release_changes {release} {
     set seen [dict create]
     set moved {}
@@ -60,7 +62,8 @@ proc release_changes {release} {
         lassign [dict get $release $name] master x y orient
         if {[[$inst getMaster] getName] ne $master} {
             lappend resized $name
-        } elseif {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+        }
+        if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
             lappend moved $name
         }
     }
@@ -68,7 +71,7 @@ proc release_changes {release} {
     return [list $missing $moved $resized]
 }
 
-# Stop when a release cell is gone, or moved without being resized
+# Stop when a release cell is gone or moved
 proc check_release_cells {release} {
     lassign [release_changes $release] missing moved resized
     if {[llength $missing]} {
@@ -105,6 +108,93 @@ proc net_pins {} {
         dict set pins [$net getName] [lsort $names]
     }
     return $pins
+}
+
+# Keep every resized release cell at its release place, and give its
+# release master back to one that no longer fits there
+# Review finding E4: a release cell may change its master but never its
+# place. A wider master must stay inside the core and clear of every other
+# release cell; new cells may overlap it, since the legalizer moves them.
+# A cell given back its master is kept from the resizer from then on, so
+# that the next repair finds another fix. Returns the names given back.
+proc fit_release_sizes {release} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set resized [dict create]
+    foreach inst [$block getInsts] {
+        set name [plain_name $inst]
+        if {![dict exists $release $name]} continue
+        lassign [dict get $release $name] master x y orient
+        if {[[$inst getMaster] getName] eq $master} continue
+        if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+            $inst setLocationOrient $orient
+            $inst setLocation $x $y
+        }
+        dict set resized $name $inst
+    }
+    if {[dict size $resized] == 0} {
+        return {}
+    }
+
+    # Each resized cell's box against the core and every other release cell
+    set boxes [dict create]
+    set misfits [dict create]
+    dict for {name inst} $resized {
+        set box [$inst getBBox]
+        dict set boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+            dict set misfits $name 1
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [plain_name $inst]
+        if {![dict exists $release $name]} continue
+        set box [$inst getBBox]
+        set xl [$box xMin]
+        set yl [$box yMin]
+        set xh [$box xMax]
+        set yh [$box yMax]
+        dict for {other bounds} $boxes {
+            if {$other eq $name} continue
+            lassign $bounds oxl oyl oxh oyh
+            if {$xl < $oxh && $oxl < $xh && $yl < $oyh && $oyl < $yh} {
+                dict set misfits $other 1
+            }
+        }
+    }
+
+    set db [ord::get_db]
+    foreach name [dict keys $misfits] {
+        set inst [dict get $resized $name]
+        lassign [dict get $release $name] master x y orient
+        $inst swapMaster [$db findMaster $master]
+        $inst setLocationOrient $orient
+        $inst setLocation $x $y
+        $inst setDoNotTouch 1
+    }
+    return [dict keys $misfits]
+}
+
+# Lock every release cell at its place, and return them
+proc lock_release {release} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $release [plain_name $inst]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+# Let the resizer at the named cells again
+proc clear_dont_touch {names} {
+    set names [lsort -unique $names]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[lsearch -sorted $names [plain_name $inst]] >= 0} {
+            $inst setDoNotTouch 0
+        }
+    }
 }
 
 # Lock every placed cell that kept its master, and return them
