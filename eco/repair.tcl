@@ -92,12 +92,19 @@ if {$func_pass || $hold_slack < $hold_margin} {
     # A resized release cell that no longer fits its release place gets its
     # release master back and is kept from the resizer, and the repair runs
     # again to find another fix; the third round's misfits stay unresized.
+    # Only the first round repairs the limits: a pin swap of the timing
+    # repair is not seen by the incremental global router, and the limit
+    # repair, which builds its trees from the global routes, stops on the
+    # swapped net (RSZ-0074, seen in the second func pass). A size given
+    # back is the release's, and the electrical pass and the sign-off
+    # command's electrical check both follow.
     for {set round 1} {1} {incr round} {
-        if {$pass eq "func" && $label eq "second"} {
+        if {$func_pass && $round == 1} {
             repair_design
+        }
+        if {$pass eq "func" && $label eq "second"} {
             repair_timing -setup -skip_buffering -skip_buffer_removal -setup_margin $setup_margin -repair_tns 100
         } elseif {$func_pass} {
-            repair_design
             repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 2
         }
         repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
