@@ -213,14 +213,16 @@ there.
      - The flow's repair passes run after the splice with release 1.0's
        cells held in place (func setup, hold and electrical, capture, and
        shift hold at the fast corner), and each new flop takes a leaf of its
-       own branch with room within the fanout limit. Not met in full: run
-       23's func pass upsized four release cells whose larger master did not
-       fit its site, and the placement after the repair moved them by 1.0 to
-       15.1 um; the goal of no moved cell fails on them (run 24), and the
-       fix (revert a size that does not fit, or leave release cells out of
-       sizing) is open.
-     - the ECO's sign-off run in every mode and corner, and shift hold by
-       group on the ECO's database
+       own branch with room within the fanout limit. A resized release
+       cell stays at its release place: where its new master does not fit
+       there, it gets its release master back and the repair runs again,
+       and the legalization after a repair locks every release cell (run
+       23 had moved four upsized cells by 1.0 to 15.1 um; run 27 moves
+       none).
+     - the ECO stage's own stop on a moved release cell, the ECO's
+       sign-off run (frozen, and the goal of no moved cell) in every mode
+       and corner, and shift hold by group on the ECO's database (runs 27
+       and 28)
    * - E5
      - serious
      - Widening the ``CONTROL`` value check changes the next state of

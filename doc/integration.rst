@@ -348,7 +348,7 @@ Supply current by pin
 
 ``make supply-current`` (``scripts/targets/supply_current.py``) reads the
 sign-off command's per-segment current files for ``VDD`` and ``VSS`` at
-full load (release 1.1, run 24: 148.9 mW at the slow corner, 137.8 mA a
+full load (release 1.1, run 28: 148.9 mW at the slow corner, 137.8 mA a
 rail) and sums the current that leaves each pin. The north pins carry more
 than the south ones, since the macros' supply straps and the busiest logic
 lie in the north half. Size each TopVia2 array and chip strap for the

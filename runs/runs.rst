@@ -298,3 +298,47 @@ hold slack over every mode and corner.
      -
      -
      - `run25_extra_drc.rst`
+   * - 26
+     - d6fbd3c, 32b8a9a
+     - release 1.0 from an empty build folder on a new machine, and its sign-off: SIGNOFF PASS
+     - +0.142
+     - 0.00
+     - +0.010
+     - 0
+     - clean
+     - 54,055
+     - 56.2%
+     - `run26_release_signoff.rst`
+   * - 27
+     - 32b8a9a, 1518f92
+     - ECO 1 to GDS on run 26, release cells kept in place (release 1.1)
+     - +0.146
+     - 0.00
+     - +0.038
+     - 0
+     - see run 28
+     - 54,051
+     -
+     - `run27_eco1_stage.rst`
+   * - 28
+     - 5399f51
+     - sign-off of ECO 1 on run 27: SIGNOFF PASS
+     - +0.146
+     - 0.00
+     - +0.027
+     - 0
+     - clean (main rules)
+     - 54,051
+     - 56.2%
+     - `run28_eco1_signoff.rst`
+   * - 29
+     - 5399f51
+     - the kit's extra DRC rules on the GDS of runs 26 and 27
+     -
+     -
+     -
+     -
+     - extra rules not ended at this commit
+     -
+     -
+     - `run29_extra_drc.rst`

@@ -8,15 +8,19 @@ accumulates bin powers over 4 to 8,192 frames, flags bins that stand above the
 median of their history, and returns weighted band powers, flag masks and the
 spectrum over a 32-bit valid/ready link that also carries its configuration.
 
-![Routed block of release 1.1, run 23: macros tan, cell rows grey, TopMetal1 straps (VDD red, VSS blue) with Metal5 macro straps, signal pins green, supply taps black](runs/layout.png)
+![Routed block of release 1.1, run 27: macros tan, cell rows grey, TopMetal1 straps (VDD red, VSS blue) with Metal5 macro straps, signal pins green, supply taps black](runs/layout.png)
 
 **Release 1.1 is release 1.0 with ECO 1, the calibration setting
 (specification, section ECO 1: calibration dumps), built as an ECO on
-release 1.0's final database. It is not signed off.** Its sign-off run (run 24) had passed 28 checks when this was written, every one but drc, goals, faults and record, which had not ended (drc had run over 75 minutes); the goal of no moved release cell fails on the figures of the command's frozen check (4 cells moved) and stands in `signoff/pending`. Release
-1.0 (commit b978d1e) stays signed off and buildable: rtl/, tb/, model/,
-constraints/ and flow/ are as it has them, and its sign-off on a rebuild
-(runs 20 and 22) gives `SIGNOFF PASS greylock_dbe: 30 passed; not
-applicable: frozen, rebuilt, levels, record`.
+release 1.0's final database. Its sign-off run (run 28, commit 5399f51)
+gives `SIGNOFF PASS greylock_dbe_eco1: 31 passed; not applicable:
+rebuilt, levels, record`, with the kit's main DRC rules.** The kit's extra
+DRC rules run outside the sign-off run and are open (run 29, below).
+Release 1.0 (commit b978d1e) stays signed off and buildable: rtl/, tb/,
+model/, constraints/ and flow/ are as it has them, and its sign-off on a
+rebuild from an empty build folder (run 26) gives `SIGNOFF PASS
+greylock_dbe: 30 passed; not applicable: frozen, rebuilt, levels, record`,
+with its own figures in runs/.
 
 ECO 1's RTL, bench and model changes are patches in `eco/` that make
 applies to a copy under `build/greylock_dbe_eco1/src`. The ECO stage
@@ -25,92 +29,99 @@ of every module that the patch leaves alone, splices the fan-in cone of
 each changed compare point into release 1.0's final database, sweeps what
 becomes dead, places the new cells in free sites with release 1.0's cells
 locked, proves the result equivalent to the resynthesized netlist before
-routing, then repairs, routes, repairs antennas, fills, extracts and
-streams. Run 23 built release 1.0 and then ECO 1 from an empty build folder
-(the ECO stage in 34 minutes), and run 24 is the ECO level's sign-off run,
-`signoff run signoff/greylock_dbe_eco1.toml --record -j 6`, on run 23's
-database. The figures below come from runs 23 and 24 and from the project's
-checks that `make signoff` runs after it, on run 23's database, unless a
-row names another run.
+routing, then repairs with every release cell kept at its place, routes,
+repairs antennas, fills, extracts and streams. Run 26 rebuilt release 1.0
+from an empty build folder on a new machine and signed it off; run 27 is
+the ECO stage on that database (32 minutes), and run 28 the ECO level's
+sign-off, `make eco1-signoff`. The figures below come from runs 27 and 28
+and from the project's checks that `make eco1-checks` runs on run 27's
+database, unless a row names another run.
 
 ## Targets and results
 
 | Target | Required | Release 1.1 (ECO 1) | Release 1.0 | Source | State |
 | --- | --- | --- | --- | --- | --- |
-| dump interval, shortest dump | at most 1,030 core cycles | 1,024 | 1,024 | bench `+test=workload`, runs 24 and 19 | met |
-| band packet after a dump's last sample | at most 1,200 core cycles | 878 | 878 | bench `+test=workload`, runs 24 and 19 | met |
-| bench runs on RTL and on both netlists | all pass | bench 16 of 16; gatesim 24 of 24 | 15 of 15; 22 of 22 | runs 24 and 19 | met |
-| mutants caught | 26 of 30, 14 of 20 in control | passed (figures in run 24's report) | 28 of 30, 18 of 20 | runs 24 and 19 | met |
-| line and branch coverage | 90% each | passed, with the four written exclusions | 100% and 100% | runs 24 and 19 | met |
-| ECO proof before routing | every compare point proved | 21,137 points, 700 by z3, none undecided | | run 23 | met |
-| ECO size: cells added, removed, resized, moved; nets rerouted | at most 500, 200, 20, 0; 1,300 (from the trial splice, run 21) | 426, 160, 6, **4**, 1,046 | | run 24 (frozen) | **cells moved missed**: the func repair upsized four release cells that did not fit their sites |
-| frozen against release 1.0 | ports, pins, pin order, outline, placement and clock tree kept, except the listed cells | 7 of 7 items | | run 24 | met |
-| routed setup slack, every mode and corner | at least 0 | +0.104 ns (func, slow corner, `eco1-timing`); the command's slack check passed | +0.142 ns | runs 24 and 19 | met |
-| routed hold, every mode and corner | at least 0 | +0.036 ns (func, fast corner, `eco1-timing`); the command's slack check passed | +0.010 ns (func, fast) | runs 24 and 19 | met |
-| static IR drop at full-load power, slow corner | at most 1.6% (sign-off) | 0.73% VDD, 0.72% VSS at 148.9 mW | 0.73% at 148.8 mW | runs 24 and 19 | met |
-| static IR drop at 1.25 times full load | at most 2% | 1.40% | 1.39% | `make ir-maps` on runs 23 and 18 | met |
-| static IR drop in shift | at most 2% at 1.25 times the worst group's slot current | 0.72% | 0.72% | `make shift-ir` on runs 23 and 18 | met |
-| supply current by pin and current density | within the kit's DC limits | 5.5 to 27.8 mA a pin at full load, 34.8 mA at 1.25 times; worst segment 0.902, worst via array 0.369 of its limit | not measured | `make supply-current` on run 24's current files | met |
-| idle power | at most 15% of full load | 14.31% | 14.24% | `make idle-power` on runs 23 and 18 | met |
-| hold buffers | at most 10% of cell area | 2.05% (1,539 buffers) | 2.04% (1,532) | `make check-hold` on runs 23 and 18 | met |
-| outline | die area 4.0 to 4.2 mm2, 1.4:1 | 2,395.20 by 1,719.90 um, 4.12 mm2, unchanged | same | run 24 (goals, frozen) | met |
-| scan | 16 chains, lengths within 5% | 16 chains of 542 to 546 flops; chain 9 holds the 4 new flops | 542 or 543 | runs 23 and 18 | met |
+| dump interval, shortest dump | at most 1,030 core cycles | 1,024 | 1,024 | bench `+test=workload`, runs 28 and 26 | met |
+| band packet after a dump's last sample | at most 1,200 core cycles | 878 | 878 | bench `+test=workload`, runs 28 and 26 | met |
+| bench runs on RTL and on both netlists | all pass | bench 16 of 16; gatesim 24 of 24 | 15 of 15; 22 of 22 | runs 28 and 26 | met |
+| mutants caught | 85% of all, 70% in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | runs 28 and 26 | met |
+| line and branch coverage | 90% each | 100% (1,019 lines), 100% (442 branches), with the four written exclusions | 100% and 100% | runs 28 and 26 | met |
+| ECO proof before routing | every compare point proved | 21,137 points, 700 by z3, none undecided | | run 27 | met |
+| rtl check (netlist against RTL) | passes | passes; 86 of 29,602 points rest on random runs (see Open) | passes; 87 of 29,590 | runs 28 and 26 | met, not a full proof |
+| ECO size: cells added, removed, resized, moved; nets rerouted | at most 500, 200, 20, 0; 1,300 (from the trial splice, run 21) | 426, 160, 9, 0, 1,059 | | run 28 (goals) | met |
+| frozen against release 1.0 | ports, pins, pin order, outline, placement and clock tree kept, except the listed cells | 7 of 7 items; 160 swept cells and 5 clock-tree sinks listed | | run 28 | met |
+| routed setup slack, every mode and corner | at least 0 | +0.146 ns (func, slow corner) | +0.142 ns | runs 28 and 26 | met |
+| routed hold, every mode and corner | at least 0 | +0.027 ns (shift and capture, fast corner) | +0.010 ns (func, fast) | runs 28 and 26 | met |
+| static IR drop at full-load power, slow corner | at most 1.6% (sign-off) | 0.73% VDD, 0.72% VSS at 148.9 mW | 0.73% at 148.8 mW | runs 28 and 26 | met |
+| static IR drop at 1.25 times full load | at most 2% | 1.40% | 1.39% | `make ir-maps` on runs 27 and 18 | met |
+| static IR drop in shift | at most 2% at 1.25 times the worst group's slot current | 0.72% | 0.72% | `make shift-ir` on runs 27 and 18 | met |
+| supply current by pin and current density | within the kit's DC limits | 5.5 to 27.8 mA a pin at full load, 34.8 mA at 1.25 times; worst segment 0.902, worst via array 0.369 of its limit | not measured | `make supply-current` on run 28's current files | met |
+| macro supply connections | a via on every macro supply pin shape | 1,896 shapes, none without a via; fewest 1 (VDDARRAY! of the 64x64 macros) | same (grid of run 26) | `make macro-supply` on runs 27 and 26 | met |
+| idle power | at most 15% of full load | 14.31% | 14.24% | `make idle-power` on runs 27 and 18 | met |
+| hold buffers | at most 10% of cell area | 2.05% (1,539 buffers) | 2.04% (1,532) | `make check-hold` on runs 27 and 18 | met |
+| outline | die area 4.0 to 4.2 mm2, 1.4:1 | 2,395.20 by 1,719.90 um, 4.12 mm2, unchanged | same | run 28 (goals, frozen) | met |
+| scan | 16 chains, lengths within 5% | 16 chains of 542 to 546 flops; chain 9 holds the 4 new flops | 542 or 543 | runs 27 and 18 | met |
 | shift simulation on the final netlist | every bit of every chain | passes, 0 wrong bits | passes | `make eco1-scan-shift`, `make scan-shift` | met |
-| clock-domain crossings | each listed | 11 of 11 | 11 of 11 | runs 24 and 19 | met |
-| antenna | no net over the ratio | none | none | runs 24 and 19 | met |
-| routing and LVS | no short or open; LVS clean | clean (macros as black boxes) | clean | runs 24 and 19 | met |
-| DRC, the kit's main rules | clean | not ended when this was written | no marker | runs 24 and 19 | **open** |
-| DRC, the kit's extra rules | clean | not finished (run 25) | not finished (run 25) | run 25 | **open** |
-| electrical limits | slew, capacitance, fanout | no miss at any corner | no miss | runs 24 and 19 | met |
+| clock-domain crossings | each listed | 11 of 11 | 11 of 11 | runs 28 and 26 | met |
+| antenna | no net over the ratio | none | none | runs 28 and 26 | met |
+| routing and LVS | no short or open; LVS clean | clean (macros as black boxes) | clean | runs 28 and 26 | met |
+| DRC, the kit's main rules | clean | no marker (590 rules) | no marker | runs 28 and 26 | met |
+| DRC, the kit's extra rules | clean | not ended when this was written | not ended when this was written | run 29 | **open** |
+| electrical limits | slew, capacitance, fanout | no miss at any corner | no miss | runs 28 and 26 | met |
 
 Figures from runs are recorded in `runs/runs.rst`, with a record of each run
 that decided something. `runs/signoff.csv` is written by `signoff run
---record` and holds the figures of runs 19 (`greylock_dbe`) and 24
+--record` and holds the figures of runs 26 (`greylock_dbe`) and 28
 (`greylock_dbe_eco1`). The pictures in `runs/ir/` are written by `make
 ir-maps` on run 18's database, and `runs/layout.png` by `make
-layout-picture` on run 23's.
+layout-picture` on run 27's.
 
 ### Closed and open
 
-Closed by runs 23 and 24 and the checks after them: the ECO stage from an
-empty build folder (synthesis with release 1.0's mapping, splice, sweep,
-placement with release 1.0's cells locked, the proof before routing,
-repair, routing, antenna rounds, fill, extraction and stream); every check
-of the ECO level's sign-off run other than the goal named below; and every
-project check on run 23's database (the shift flush through the ECO's
-chains on its final netlist, hold-buffer area, the four-state run on the
-patched RTL, idle power, shift IR drop, the IR maps, supply current by pin
-and grid current density, shift hold by group, the tie report, the views
+Closed by runs 26 to 28 and the checks after them: release 1.0 from an
+empty build folder and its sign-off; the ECO stage (synthesis with release
+1.0's mapping, splice, sweep, placement with release 1.0's cells locked,
+the proof before routing, repair with every release cell kept at its
+place, routing, antenna rounds, fill, extraction and stream); every check
+of the ECO level's sign-off run; and every project check on run 27's
+database (the shift flush through the ECO's chains on its final netlist,
+hold-buffer area, the four-state run on the patched RTL, idle power, shift
+IR drop, the IR maps, supply current by pin and grid current density, the
+macro supply connections, shift hold by group, the tie report, the views
 with their read-back, the pin order against release 1.0's, and the
-self-tests of the ECO proof, the pin-order comparison and the frozen
-table's writer).
+self-tests of the target scripts, the ECO proof, the pin-order comparison
+and the frozen table's writer).
 
 Open:
 
-* **Release cells moved by the ECO's repair** (`signoff/pending`,
-  `greylock_dbe_eco1:goals:cells_moved`). The func repair upsized four
-  release cells whose larger master did not fit their sites, and the
-  detailed placement after it moved them by 1.0 to 15.1 um. The frozen
-  check passes, since the frozen table names them, but the goal of no moved
-  release cell (review finding E4) is missed. The fix, open, is in the
-  repair: revert a size that does not fit in place, or leave release cells
-  out of sizing.
-* **The kit's extra DRC rules** did not run to the end (run 25): on release
-  1.0's GDS the extra-rule part ran 2 hours 32 minutes on one thread
-  without ending, and the run on release 1.1's GDS had not ended when this
-  was written. The parts that ended show no marker. The density rules are
-  not run; the stream has no metal fill, and the integration notes leave
-  fill and density to the chip.
-* The rtl check of either level rests 87 of 29,590 compare points of
-  release 1.0's multiplier logic on random runs, as its note says (run 22):
-  `u_ranking.u_threshold_compare.limit` (17 bits), the filterbank's
-  `partial_low` (28), the twiddle products' carries (38),
-  `weight_difference` (2) and the power's `partial_carry` (2). ECO 1 changes
-  none of them; its own equiv check proves every point.
-* The cell count, 54,055 logic cells in release 1.0 against the plan's
+* **The kit's extra DRC rules** had not run to the end on either GDS when
+  this was written (run 29, and run 25 before it, where the extra-rule part
+  ran 2 hours 32 minutes on one thread without ending). The parts that
+  ended show no marker.
+* The rtl check of either level rests compare points of release 1.0's
+  multiplier logic on 20,000 random cycles, not on a proof, as its note
+  says: 87 of 29,590 for release 1.0 (run 26) and 86 of 29,602 for release
+  1.1 (run 28). Its `points.txt` names them:
+  `u_ranking.u_threshold_compare.limit` (bits 7 to 23 in release 1.0, 8 to
+  23 in release 1.1), the filterbank's `partial_low[0]` and `[1]` (28),
+  the twiddle products' carries (38), `weight_difference` (2) and the
+  power's `partial_carry` (2). ECO 1 changes none of them; the ECO's equiv
+  check and its proof before routing prove every point.
+* The density rules are not run; the stream has no metal fill, and the
+  integration notes leave fill and density to the chip.
+* The grid's 48 PDN-0110 warnings stay: a Metal5 strap overlaps the end of
+  the VDDARRAY! shapes of the three filterbank delay macros by 0.09 um, too
+  little for a via. Every macro supply pin shape has a via (run 26); the
+  thinnest connection is one via on each VDDARRAY! shape of the two 64x64
+  FFT delay macros. A change to the grid belongs to the next base release.
+* The cell count, 54,051 logic cells in release 1.1 against the plan's
   33,000, within the ceiling of 66,000 that the limits set.
 * The cause of run 14's capture hold miss was not traced; the path reads
   +0.013 ns or more in every later run.
+* `make signoff` has not run from a clean checkout in one piece: runs 26 to
+  28 ran its steps as `make final`, `make -j2 release-signoff eco1-final`
+  (whose ECO stage stopped on RSZ-0074 and ran again after commit
+  1518f92), `make eco1-signoff` and the steps of `make eco1-checks`.
 
 ## Layout of the repository
 
@@ -185,12 +196,13 @@ Other targets:
 
 A stage is rebuilt only when the hash of its inputs changes. `build/` can be a
 link to a cache folder; a clean checkout rebuilds everything from committed
-files. From synthesis to GDS took one hour in run 23 (two and a half in run
-18, on a busier machine), and the ECO 1 stage 34 minutes; each sign-off run
-takes about 40 minutes and the project's checks and views on ECO 1 about 40.
-The kit's extra DRC rules run outside `make signoff`, by
-`signoff run signoff/greylock_dbe_eco1_drc.toml --only drc`, and take over
-two and a half hours (run 25).
+files. From synthesis to GDS took 63 minutes in run 26 (two and a half
+hours in run 18, on a busier machine), and the ECO 1 stage 32 minutes (run
+27); each sign-off run takes 20 to 25 minutes (runs 26 and 28) and the
+project's checks and views on ECO 1 about 40. The kit's extra DRC rules
+run outside `make signoff`, by `signoff run
+signoff/greylock_dbe_eco1_drc.toml --only drc`, and take over two and a
+half hours (runs 25 and 29).
 
 `HISTORY_DEPTH` is 9 (specification, section Sizing). The cases in
 `tests/cases/` are generated for that depth, and the bench stops with a clear
