@@ -413,8 +413,10 @@ command's port skew check in all modes at all three corners.
 Open items
 ~~~~~~~~~~
 
-The block is signed off: run 19 gives SIGNOFF PASS on run 18's layout. It
-found no short, open or LVS mismatch, with the kit's SRAM macros taken as
+Release 1.0 is signed off: run 19 gives SIGNOFF PASS on run 18's layout,
+and run 26 again on a rebuild. Release 1.1 (ECO 1) is signed off by run 28
+on run 27's layout, with setup +0.146 ns and hold +0.027 ns over every mode
+and corner. Release 1.0's sign-off found no short, open or LVS mismatch, with the kit's SRAM macros taken as
 black boxes, and met every setup, hold, recovery and removal check in all
 modes at all three corners; the worst hold is +0.010 ns (func, fast
 corner, ``scan_in[12]`` into ``u_band/band_sums[531]``). What stays open is
@@ -423,7 +425,9 @@ outside the sign-off:
 ==================================  ==========================================================
 Item                                Figure
 ==================================  ==========================================================
-kit's extra DRC rules and density   not run (run 19 runs the main rules, 590, no marker)
+kit's extra DRC rules and density   extra rules not run to the end (runs 25 and 29); the
+                                    main rules, 590, give no marker (runs 26 and 28);
+                                    density not run
 current share of each supply pin    measured for release 1.1 (table Supply current by pin)
 hold margin at the ports            +0.010 ns at the fast corner from ``scan_in[12]``, with
                                     the block's assumed input driver; the next section

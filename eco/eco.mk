@@ -161,7 +161,7 @@ eco1-pin-order-selftest: eco1-pin-order
 # eco/frozen_except.py writes it from the two final databases and the
 # splice's lists; the committed copy must equal what they give.
 ECO_FROZEN := signoff/greylock_dbe_eco1_frozen.toml
-ECO_FROZEN_RUN = ECO_RELEASE_ODB=$(FINAL_ODB) ECO_FINAL_ODB=$(ECO_FINAL_ODB) ECO_SPLICE_DIR=$(1) \
+ECO_FROZEN_RUN = ECO_RELEASE_ODB=$(FINAL_ODB) ECO_FINAL_ODB=$(or $(3),$(ECO_FINAL_ODB)) ECO_SPLICE_DIR=$(1) \
 	ECO_FROZEN_TOML=$(2) openroad -python -exit -no_splash eco/frozen_except.py
 
 .PHONY: eco1-frozen eco1-frozen-update eco1-frozen-selftest
@@ -178,7 +178,8 @@ eco1-frozen-update: $(ECO_FINAL_ODB)
 	$(call ECO_FROZEN_RUN,$(ECO_BUILD)/splice,$(ECO_FROZEN))
 
 # The table's writer must fail when a release cell is gone that the splice
-# did not sweep: here the first swept cell is left off the splice's list
+# did not sweep (here the first swept cell is left off the splice's list),
+# and when a release cell moved (here one release cell, moved by a site)
 eco1-frozen-selftest: $(ECO_FINAL_ODB)
 	@rm -rf $(ECO_BUILD)/selftest/splice && mkdir -p $(ECO_BUILD)/selftest/splice
 	cp $(ECO_BUILD)/splice/new_cells.txt $(ECO_BUILD)/selftest/splice/
@@ -187,3 +188,10 @@ eco1-frozen-selftest: $(ECO_FINAL_ODB)
 	    > $(ECO_BUILD)/selftest/frozen.log 2>&1; then \
 	    echo "selftest: the frozen table passed a release cell that nothing swept"; exit 1; \
 	else echo "selftest: failed as it must: $$(grep 'not swept:' $(ECO_BUILD)/selftest/frozen.log | head -1)"; fi
+	DATABASE=$(ECO_FINAL_ODB) CELL=place18609 OUTPUT=$(ECO_BUILD)/selftest/moved.odb \
+	    openroad -exit -no_init -no_splash eco/move_cell.tcl > $(ECO_BUILD)/selftest/move_cell.log 2>&1 \
+	    || { tail -5 $(ECO_BUILD)/selftest/move_cell.log; exit 1; }
+	@if $(call ECO_FROZEN_RUN,$(ECO_BUILD)/splice,$(ECO_BUILD)/selftest/frozen_moved.toml,$(ECO_BUILD)/selftest/moved.odb) \
+	    > $(ECO_BUILD)/selftest/frozen_moved.log 2>&1; then \
+	    echo "selftest: the frozen table passed a moved release cell"; exit 1; \
+	else echo "selftest: failed as it must: $$(grep 'moved:' $(ECO_BUILD)/selftest/frozen_moved.log | head -1)"; fi
