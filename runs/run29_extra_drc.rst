@@ -16,5 +16,21 @@ on), twice side by side on this machine:
 
 The front-end, back-end and well parts of both runs ended by 21:19.
 
-Neither extra-rule part had ended when this record was written (21:40).
-The front-end, back-end and well parts gave no marker on either GDS.
+The front-end, back-end and well parts gave no marker on either GDS
+(``front.lyrdb``, ``back.lyrdb`` and ``wells.lyrdb`` hold no item).
+
+Neither extra-rule part had ended when the work was landed at 00:15: the
+part on release 1.0's GDS had run 3 hours 35 minutes and the part on
+release 1.1's GDS 3 hours 14 minutes, each on one thread at full load of
+its core, with no report written yet. The landing stops both, so the
+command gave no verdict on the extra rules. With run 25's 2 hours 32
+minutes, the extra-rule part of the kit's deck has now run over three and
+a half hours on this die without ending, against ``make signoff``'s six
+hours less about two for the flow and the two sign-off runs; it stays
+outside ``make signoff``.
+
+Result: the kit's extra rules are not run to the end on either GDS, and
+no marker is known from them. Open: a run of the extra-rule part alone on
+release 1.1's GDS, started early in a session with nothing else to wait
+for, or with the deck's own tiled or deep mode if the command gains a
+setting for it.

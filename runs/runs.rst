@@ -333,12 +333,23 @@ hold slack over every mode and corner.
      - `run28_eco1_signoff.rst`
    * - 29
      - 5399f51
-     - the kit's extra DRC rules on the GDS of runs 26 and 27
+     - the kit's extra DRC rules on the GDS of runs 26 and 27: not ended after 3 h 14 min and 3 h 35 min
      -
      -
      -
      -
-     - extra rules not ended at this commit
+     - extra rules not ended
      -
      -
      - `run29_extra_drc.rst`
+   * - 30
+     - 0e4f53e, clean checkout
+     - ``make signoff`` from an empty build folder: SIGNOFF PASS for both levels
+     - +0.146
+     - 0.00
+     - +0.027
+     - 0
+     - clean (main rules)
+     - 54,051
+     - 56.2%
+     - `run30_make_signoff.rst`

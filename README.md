@@ -35,7 +35,11 @@ from an empty build folder on a new machine and signed it off; run 27 is
 the ECO stage on that database (32 minutes), and run 28 the ECO level's
 sign-off, `make eco1-signoff`. The figures below come from runs 27 and 28
 and from the project's checks that `make eco1-checks` runs on run 27's
-database, unless a row names another run.
+database, unless a row names another run. Run 30 is `make signoff` from a
+clean checkout of commit 0e4f53e with an empty build folder: it gave
+SIGNOFF PASS for both levels, with the same figures and a byte-equal ECO
+netlist, in 2 hours 2 minutes to the second verdict (see its record for
+the project checks after it).
 
 ## Targets and results
 
@@ -66,7 +70,7 @@ database, unless a row names another run.
 | antenna | no net over the ratio | none | none | runs 28 and 26 | met |
 | routing and LVS | no short or open; LVS clean | clean (macros as black boxes) | clean | runs 28 and 26 | met |
 | DRC, the kit's main rules | clean | no marker (590 rules) | no marker | runs 28 and 26 | met |
-| DRC, the kit's extra rules | clean | not ended when this was written | not ended when this was written | run 29 | **open** |
+| DRC, the kit's extra rules | clean | not ended after 3 h 14 min on one thread; front-end, back-end and well parts clean | not ended after 3 h 35 min; other parts clean | run 29 | **open** |
 | electrical limits | slew, capacitance, fanout | no miss at any corner | no miss | runs 28 and 26 | met |
 
 Figures from runs are recorded in `runs/runs.rst`, with a record of each run
@@ -94,10 +98,13 @@ and the frozen table's writer).
 
 Open:
 
-* **The kit's extra DRC rules** had not run to the end on either GDS when
-  this was written (run 29, and run 25 before it, where the extra-rule part
-  ran 2 hours 32 minutes on one thread without ending). The parts that
-  ended show no marker.
+* **The kit's extra DRC rules** have not run to the end on either GDS. In
+  run 29 the extra-rule part of the deck (one thread, flat) had run 3 hours
+  14 minutes on release 1.1's GDS and 3 hours 35 minutes on release 1.0's
+  when the work was landed, which stopped both; run 25 had stopped after
+  2 hours 32 minutes. The front-end, back-end and well parts show no
+  marker. They run outside `make signoff`, which they would push past six
+  hours.
 * The rtl check of either level rests compare points of release 1.0's
   multiplier logic on 20,000 random cycles, not on a proof, as its note
   says: 87 of 29,590 for release 1.0 (run 26) and 86 of 29,602 for release
@@ -118,10 +125,6 @@ Open:
   33,000, within the ceiling of 66,000 that the limits set.
 * The cause of run 14's capture hold miss was not traced; the path reads
   +0.013 ns or more in every later run.
-* `make signoff` has not run from a clean checkout in one piece: runs 26 to
-  28 ran its steps as `make final`, `make -j2 release-signoff eco1-final`
-  (whose ECO stage stopped on RSZ-0074 and ran again after commit
-  1518f92), `make eco1-signoff` and the steps of `make eco1-checks`.
 
 ## Layout of the repository
 
