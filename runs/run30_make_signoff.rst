@@ -33,7 +33,8 @@ PASSED), the four-state run (XCHECK PASS), idle power 14.3%, shift IR
 0.72%, IR maps 1.40%, macro supply (no shape without a via), supply
 current (worst ratio 0.902), the layout picture, shift hold by group and
 the tie report. The views, the pin-order comparison and the self-tests
-did not run in this run; they passed on run 27's database (run 28's
-record and the closing table of the README). So ``make signoff`` is shown
+did not run in this run; they passed when the steps of ``make
+eco1-checks`` ran one by one on run 27's database, which this run's
+database equals. So ``make signoff`` is shown
 to reach both verdicts from a clean checkout in 2 hours 2 minutes, and
 its last step is not shown to its end here.
