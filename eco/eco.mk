@@ -126,6 +126,7 @@ eco1-checks: $(ECO_FINAL_ODB)
 	$(MAKE) layout-picture shift-hold-groups tie-report $(ECO_REPORTS)
 	$(MAKE) views $(ECO_VIEWS)
 	$(MAKE) eco1-pin-order eco1-pin-order-selftest eco1-prove-selftest eco1-frozen-selftest
+	$(MAKE) eco1-release-check-selftest
 	$(MAKE) targets-selftest $(ECO_TARGETS) SUPPLY_IR_FOLDER=build/signoff/greylock_dbe_eco1/ir
 
 # Pin order of the ECO's views against release 1.0's
@@ -177,6 +178,15 @@ eco1-frozen: $(ECO_FINAL_ODB)
 eco1-frozen-update: $(ECO_FINAL_ODB)
 	$(call ECO_FROZEN_RUN,$(ECO_BUILD)/splice,$(ECO_FROZEN))
 
+# Copy of the ECO's final database with one release cell moved by a site
+ECO_MOVED_ODB := $(ECO_BUILD)/selftest/moved.odb
+
+$(ECO_MOVED_ODB): $(ECO_FINAL_ODB) eco/move_cell.tcl
+	@mkdir -p $(@D)
+	DATABASE=$(ECO_FINAL_ODB) CELL=place18609 OUTPUT=$@ \
+	    openroad -exit -no_init -no_splash eco/move_cell.tcl > $(@D)/move_cell.log 2>&1 \
+	    || { tail -5 $(@D)/move_cell.log; exit 1; }
+
 # The table's writer must fail when a release cell is gone that the splice
 # did not sweep (here the first swept cell is left off the splice's list),
 # and when a release cell moved (here one release cell, moved by a site)
@@ -188,10 +198,27 @@ eco1-frozen-selftest: $(ECO_FINAL_ODB)
 	    > $(ECO_BUILD)/selftest/frozen.log 2>&1; then \
 	    echo "selftest: the frozen table passed a release cell that nothing swept"; exit 1; \
 	else echo "selftest: failed as it must: $$(grep 'not swept:' $(ECO_BUILD)/selftest/frozen.log | head -1)"; fi
-	DATABASE=$(ECO_FINAL_ODB) CELL=place18609 OUTPUT=$(ECO_BUILD)/selftest/moved.odb \
-	    openroad -exit -no_init -no_splash eco/move_cell.tcl > $(ECO_BUILD)/selftest/move_cell.log 2>&1 \
-	    || { tail -5 $(ECO_BUILD)/selftest/move_cell.log; exit 1; }
-	@if $(call ECO_FROZEN_RUN,$(ECO_BUILD)/splice,$(ECO_BUILD)/selftest/frozen_moved.toml,$(ECO_BUILD)/selftest/moved.odb) \
+	$(MAKE) $(ECO_MOVED_ODB)
+	@if $(call ECO_FROZEN_RUN,$(ECO_BUILD)/splice,$(ECO_BUILD)/selftest/frozen_moved.toml,$(ECO_MOVED_ODB)) \
 	    > $(ECO_BUILD)/selftest/frozen_moved.log 2>&1; then \
 	    echo "selftest: the frozen table passed a moved release cell"; exit 1; \
 	else echo "selftest: failed as it must: $$(grep 'moved:' $(ECO_BUILD)/selftest/frozen_moved.log | head -1)"; fi
+
+# The repair stage's stop on a moved release cell (check_release_cells, run
+# alone by eco/release_check.tcl) must pass the ECO's final database and stop
+# on the copy with one release cell moved by a site
+ECO_RELEASE_CHECK = BLOCK=$(BLOCK) BUILD_DIR=$(ECO_BUILD)/selftest/release_check DATABASE=$(1) \
+	RELEASE_CELLS=$(ECO_BUILD)/eco/release_cells.txt openroad -exit -no_init -no_splash eco/release_check.tcl
+
+.PHONY: eco1-release-check-selftest
+
+eco1-release-check-selftest: $(ECO_FINAL_ODB) $(ECO_MOVED_ODB)
+	@mkdir -p $(ECO_BUILD)/selftest/release_check
+	@$(call ECO_RELEASE_CHECK,$(ECO_FINAL_ODB)) > $(ECO_BUILD)/selftest/release_check/final.log 2>&1 \
+	    || { tail -5 $(ECO_BUILD)/selftest/release_check/final.log; echo "selftest: the release-cell stop failed the ECO's database"; exit 1; }
+	@grep '^release cells:' $(ECO_BUILD)/selftest/release_check/final.log
+	@if $(call ECO_RELEASE_CHECK,$(ECO_MOVED_ODB)) > $(ECO_BUILD)/selftest/release_check/moved.log 2>&1; then \
+	    echo "selftest: the release-cell stop passed a moved release cell"; exit 1; \
+	elif grep -q 'release cells moved, such as place18609' $(ECO_BUILD)/selftest/release_check/moved.log; then \
+	    echo "selftest: stopped as it must: $$(grep -o '1 release cells moved.*' $(ECO_BUILD)/selftest/release_check/moved.log)"; \
+	else tail -5 $(ECO_BUILD)/selftest/release_check/moved.log; echo "selftest: the release-cell stop failed for another cause"; exit 1; fi
