@@ -26,11 +26,12 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 
 # Build release 1.0 to GDS, sign it off beside the ECO 1 stage, then sign
-# off ECO 1 and run the project's own checks on its database
+# off ECO 1, and run the project's own checks on its database beside the
+# kit's extra DRC rules on its GDS
 signoff: final
 	$(MAKE) -j2 release-signoff eco1-final
 	$(MAKE) eco1-signoff
-	$(MAKE) eco1-checks
+	$(MAKE) eco1-closing-checks
 
 release-signoff: final
 	signoff run $(SIGNOFF_CONFIG) --record -j 6

@@ -113,6 +113,39 @@ eco1-scan-shift: $(ECO_FINAL_ODB)
 eco1-signoff: eco1-final eco1-sources eco1-frozen
 	signoff run $(ECO_CONFIG) --record -j 6
 
+# The kit's extra DRC rules (with the main ones) on each level's GDS, outside
+# the sign-off runs, which leave them out as at a release: on ECO 1's GDS,
+# and on release 1.0's with the same settings. Each took two hours on eight
+# threads (run 31); the command exits 1 on any marker.
+ECO_DRC_CONFIG := signoff/greylock_dbe_eco1_drc.toml
+ECO_DRC_THREADS ?= 8
+
+.PHONY: eco1-drc-extra release-drc-extra
+
+eco1-drc-extra: eco1-final
+	signoff run $(ECO_DRC_CONFIG) --only drc -j $(ECO_DRC_THREADS) --out build/signoff/eco1_drc_extra
+
+release-drc-extra: final
+	signoff run $(ECO_DRC_CONFIG) --only drc -j $(ECO_DRC_THREADS) -D final=$(BUILD_DIR)/final \
+	    --out build/signoff/release_drc_extra
+
+# make eco1-checks beside make eco1-drc-extra (two hours on eight threads,
+# run 31), whose output goes to its log, shown at its end. The target fails
+# when either step fails; the two steps can be named on the command line,
+# which its self-test uses.
+ECO1_CHECKS ?= eco1-checks
+ECO1_DRC_STEP ?= eco1-drc-extra
+ECO_DRC_EXTRA_LOG ?= build/signoff/eco1_drc_extra.log
+
+.PHONY: eco1-closing-checks
+
+eco1-closing-checks:
+	mkdir -p $(dir $(ECO_DRC_EXTRA_LOG)); rm -f $(ECO_DRC_EXTRA_LOG).rc; \
+	{ $(MAKE) $(ECO1_DRC_STEP) > $(ECO_DRC_EXTRA_LOG) 2>&1; echo $$? > $(ECO_DRC_EXTRA_LOG).rc; } & \
+	$(MAKE) $(ECO1_CHECKS); checks=$$?; wait; drc=$$(cat $(ECO_DRC_EXTRA_LOG).rc); \
+	echo "eco1: $(ECO1_DRC_STEP) ($(ECO_DRC_EXTRA_LOG), exit $$drc):"; tail -n 5 $(ECO_DRC_EXTRA_LOG); \
+	echo "eco1: $(ECO1_CHECKS) exit $$checks"; test "$$checks" = 0 && test "$$drc" = 0
+
 ECO_TARGETS = TARGET_DATABASE=$(ECO_FINAL_ODB) TARGET_CHAINS=$(ECO_CHAINS) TARGET_BUILD=build/targets_eco1
 ECO_REPORTS = REPORT_FINAL_DIR=$(ECO_BUILD)/final REPORT_SCAN_DIR=$(BUILD_DIR)/scan REPORT_DIR=$(ECO_BUILD)/reports
 ECO_VIEWS = VIEWS_FINAL=$(ECO_BUILD)/final VIEWS_OUT=$(ECO_BUILD)/views VIEWS_SCAN_CHAINS=$(ECO_CHAINS)
