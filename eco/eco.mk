@@ -122,28 +122,32 @@ ECO_DRC_THREADS ?= 8
 
 .PHONY: eco1-drc-extra release-drc-extra
 
+ECO_DRC_EXTRA = signoff run $(ECO_DRC_CONFIG) --only drc -j $(ECO_DRC_THREADS) --out build/signoff/eco1_drc_extra
+
 eco1-drc-extra: eco1-final
-	signoff run $(ECO_DRC_CONFIG) --only drc -j $(ECO_DRC_THREADS) --out build/signoff/eco1_drc_extra
+	$(ECO_DRC_EXTRA)
 
 release-drc-extra: final
 	signoff run $(ECO_DRC_CONFIG) --only drc -j $(ECO_DRC_THREADS) -D final=$(BUILD_DIR)/final \
 	    --out build/signoff/release_drc_extra
 
-# make eco1-checks beside make eco1-drc-extra (two hours on eight threads,
-# run 31), whose output goes to its log, shown at its end. The target fails
-# when either step fails; the two steps can be named on the command line,
-# which its self-test uses.
+# make eco1-checks beside the kit's extra DRC rules on ECO 1's GDS (two hours
+# on eight threads, run 31), once the ECO's layout is up to date. The DRC
+# runs as a plain command, so that only one make walks the stages' input
+# hashes; its output goes to its log, shown at its end. The target fails
+# when either step fails; its self-test names other steps on the command
+# line (run 33).
 ECO1_CHECKS ?= eco1-checks
-ECO1_DRC_STEP ?= eco1-drc-extra
+ECO1_DRC_COMMAND ?= $(ECO_DRC_EXTRA)
 ECO_DRC_EXTRA_LOG ?= build/signoff/eco1_drc_extra.log
 
 .PHONY: eco1-closing-checks
 
-eco1-closing-checks:
+eco1-closing-checks: eco1-final
 	mkdir -p $(dir $(ECO_DRC_EXTRA_LOG)); rm -f $(ECO_DRC_EXTRA_LOG).rc; \
-	{ $(MAKE) $(ECO1_DRC_STEP) > $(ECO_DRC_EXTRA_LOG) 2>&1; echo $$? > $(ECO_DRC_EXTRA_LOG).rc; } & \
+	{ $(ECO1_DRC_COMMAND) > $(ECO_DRC_EXTRA_LOG) 2>&1; echo $$? > $(ECO_DRC_EXTRA_LOG).rc; } & \
 	$(MAKE) $(ECO1_CHECKS); checks=$$?; wait; drc=$$(cat $(ECO_DRC_EXTRA_LOG).rc); \
-	echo "eco1: $(ECO1_DRC_STEP) ($(ECO_DRC_EXTRA_LOG), exit $$drc):"; tail -n 5 $(ECO_DRC_EXTRA_LOG); \
+	echo "eco1: extra-rule DRC ($(ECO_DRC_EXTRA_LOG), exit $$drc):"; tail -n 5 $(ECO_DRC_EXTRA_LOG); \
 	echo "eco1: $(ECO1_CHECKS) exit $$checks"; test "$$checks" = 0 && test "$$drc" = 0
 
 ECO_TARGETS = TARGET_DATABASE=$(ECO_FINAL_ODB) TARGET_CHAINS=$(ECO_CHAINS) TARGET_BUILD=build/targets_eco1
