@@ -316,7 +316,9 @@ Supply current and drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 At the slow corner (1.08 V), with the rails fed at their 20 pins. The block's
-drop is from ``make ir-maps`` and ``make shift-ir`` on run 18. Full-load
+drop is from ``make ir-maps`` and ``make shift-ir`` on run 18; on release
+1.1's layout (run 32) they give 1.40% and 0.72% at 1.25 times, and the
+maps in the repository's ``runs/ir`` folder are that run's. Full-load
 power is read in the workload's full-load window, 2,048 ``core_clk`` cycles
 with a sample in every cycle, and shift power over the worst group's 15 ns
 slots. The currents are the power of those runs over 1.08 V, shared evenly
@@ -416,7 +418,12 @@ Open items
 Release 1.0 is signed off: run 19 gives SIGNOFF PASS on run 18's layout,
 and run 26 again on a rebuild. Release 1.1 (ECO 1) is signed off by run 28
 on run 27's layout, with setup +0.146 ns and hold +0.027 ns over every mode
-and corner. Release 1.0's sign-off found no short, open or LVS mismatch, with the kit's SRAM macros taken as
+and corner. Run 32, release 1.1's release run, rebuilt both levels from a
+clean checkout with the same layouts and gave both verdicts and every
+figure again. The kit's extra DRC rules, which the sign-off runs leave out
+as at a release, give no marker on release 1.1's GDS (run 31: 862 rules,
+main and extra, two hours on eight threads); ``make eco1-drc-extra`` and
+``make release-drc-extra`` run them on each level's GDS. Release 1.0's sign-off found no short, open or LVS mismatch, with the kit's SRAM macros taken as
 black boxes, and met every setup, hold, recovery and removal check in all
 modes at all three corners; the worst hold is +0.010 ns (func, fast
 corner, ``scan_in[12]`` into ``u_band/band_sums[531]``). What stays open is
@@ -425,9 +432,7 @@ outside the sign-off:
 ==================================  ==========================================================
 Item                                Figure
 ==================================  ==========================================================
-kit's extra DRC rules and density   extra rules not run to the end (runs 25 and 29); the
-                                    main rules, 590, give no marker (runs 26 and 28);
-                                    density not run
+density rules                       not run; the stream has no metal fill
 current share of each supply pin    measured for release 1.1 (table Supply current by pin)
 hold margin at the ports            +0.010 ns at the fast corner from ``scan_in[12]``, with
                                     the block's assumed input driver; the next section

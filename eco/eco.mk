@@ -115,8 +115,8 @@ eco1-signoff: eco1-final eco1-sources eco1-frozen
 
 # The kit's extra DRC rules (with the main ones) on each level's GDS, outside
 # the sign-off runs, which leave them out as at a release: on ECO 1's GDS,
-# and on release 1.0's with the same settings. Each took two hours on eight
-# threads (run 31); the command exits 1 on any marker.
+# and on release 1.0's with the same settings. On ECO 1's GDS they took two
+# hours on eight threads (run 31); the command exits 1 on any marker.
 ECO_DRC_CONFIG := signoff/greylock_dbe_eco1_drc.toml
 ECO_DRC_THREADS ?= 8
 
@@ -135,15 +135,21 @@ release-drc-extra: final
 # on eight threads, run 31), once the ECO's layout is up to date. The DRC
 # runs as a plain command, so that only one make walks the stages' input
 # hashes; its output goes to its log, shown at its end. The target fails
-# when either step fails; its self-test names other steps on the command
-# line (run 33).
+# when either step fails. It was seen failing with a missing DRC
+# configuration (ECO_DRC_CONFIG) and with an unknown checks target
+# (ECO1_CHECKS), and passing with two passing steps named in their place.
 ECO1_CHECKS ?= eco1-checks
 ECO1_DRC_COMMAND ?= $(ECO_DRC_EXTRA)
 ECO_DRC_EXTRA_LOG ?= build/signoff/eco1_drc_extra.log
 
 .PHONY: eco1-closing-checks
 
+# Make runs a line that names the MAKE variable even under -n, so a dry run only
+# prints the DRC command here, and does not start it.
+ECO_DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 eco1-closing-checks: eco1-final
+	$(if $(ECO_DRY_RUN),echo "$(ECO1_DRC_COMMAND) > $(ECO_DRC_EXTRA_LOG) 2>&1 &"; $(MAKE) $(ECO1_CHECKS); exit 0;) \
 	mkdir -p $(dir $(ECO_DRC_EXTRA_LOG)); rm -f $(ECO_DRC_EXTRA_LOG).rc; \
 	{ $(ECO1_DRC_COMMAND) > $(ECO_DRC_EXTRA_LOG) 2>&1; echo $$? > $(ECO_DRC_EXTRA_LOG).rc; } & \
 	$(MAKE) $(ECO1_CHECKS); checks=$$?; wait; drc=$$(cat $(ECO_DRC_EXTRA_LOG).rc); \

@@ -353,3 +353,25 @@ hold slack over every mode and corner.
      - 54,051
      - 56.2%
      - `run30_make_signoff.rst`
+   * - 31
+     - 7be6830
+     - the kit's extra DRC rules on eight threads on the GDS of runs 27 and 26: drc PASS on release 1.1's in 2 h 0 min; on release 1.0's, no verdict (the machine was shut down during the LU.c part)
+     -
+     -
+     -
+     -
+     - no marker, extra rules included
+     -
+     -
+     - `run31_extra_drc.rst`
+   * - 32
+     - 1ee6da9, clean checkout
+     - release 1.1's release run: ``make signoff`` from an empty build folder to its end, SIGNOFF PASS for both levels and every project check
+     - +0.146
+     - 0.00
+     - +0.027
+     - 0
+     - clean (main rules)
+     - 54,051
+     - 56.2%
+     - `run32_release_run.rst`

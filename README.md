@@ -12,15 +12,16 @@ spectrum over a 32-bit valid/ready link that also carries its configuration.
 
 **Release 1.1 is release 1.0 with ECO 1, the calibration setting
 (specification, section ECO 1: calibration dumps), built as an ECO on
-release 1.0's final database. Its sign-off run (run 28, commit 5399f51)
-gives `SIGNOFF PASS greylock_dbe_eco1: 31 passed; not applicable:
-rebuilt, levels, record`, with the kit's main DRC rules.** The kit's extra
-DRC rules run outside the sign-off run and are open (run 29, below).
-Release 1.0 (commit b978d1e) stays signed off and buildable: rtl/, tb/,
-model/, constraints/ and flow/ are as it has them, and its sign-off on a
-rebuild from an empty build folder (run 26) gives `SIGNOFF PASS
-greylock_dbe: 30 passed; not applicable: frozen, rebuilt, levels, record`,
-with its own figures in runs/.
+release 1.0's final database. Its release run is run 32: `make signoff`
+from a clean checkout of commit 1ee6da9 with an empty build folder gives
+`SIGNOFF PASS greylock_dbe: 30 passed; not applicable: frozen, rebuilt,
+levels, record` and `SIGNOFF PASS greylock_dbe_eco1: 31 passed; not
+applicable: rebuilt, levels, record`, then every project check, view
+read-back and self-test, in 2 hours 25 minutes. The kit's extra DRC rules
+give no marker on release 1.1's GDS (run 31: PASS for drc, 862 rules, two
+hours on eight threads)**, and are now the last step of `make signoff`. Release 1.0 (commit b978d1e) stays signed off and buildable:
+rtl/, tb/, model/, constraints/ and flow/ are as it has them, and run 32
+signs it off again with the figures of run 26.
 
 ECO 1's RTL, bench and model changes are patches in `eco/` that make
 applies to a copy under `build/greylock_dbe_eco1/src`. The ECO stage
@@ -35,11 +36,11 @@ from an empty build folder on a new machine and signed it off; run 27 is
 the ECO stage on that database (32 minutes), and run 28 the ECO level's
 sign-off, `make eco1-signoff`. The figures below come from runs 27 and 28
 and from the project's checks that `make eco1-checks` runs on run 27's
-database, unless a row names another run. Run 30 is `make signoff` from a
-clean checkout of commit 0e4f53e with an empty build folder: it gave
-SIGNOFF PASS for both levels, with the same figures and a byte-equal ECO
-netlist, in 2 hours 2 minutes to the second verdict (see its record for
-the project checks after it).
+database, unless a row names another run. Run 32, the release run,
+rebuilt both levels from an empty build folder with the same layouts (ECO
+netlist byte-equal, GDS equal by `strmcmp`) and gave every one of these
+figures again, sign-off and project checks alike (its record compares
+them).
 
 ## Targets and results
 
@@ -70,19 +71,22 @@ the project checks after it).
 | antenna | no net over the ratio | none | none | runs 28 and 26 | met |
 | routing and LVS | no short or open; LVS clean | clean (macros as black boxes) | clean | runs 28 and 26 | met |
 | DRC, the kit's main rules | clean | no marker (590 rules) | no marker | runs 28 and 26 | met |
-| DRC, the kit's extra rules | clean | not ended after 3 h 14 min on one thread; front-end, back-end and well parts clean | not ended after 3 h 35 min; other parts clean | run 29 | **open** |
+| DRC, the kit's extra rules | clean | no marker (862 rules with the main ones); drc PASS in 2 h 0 min on eight threads | no verdict: run 31's attempt ended with the machine's shutdown in the LU.c part, 1 h 40 min in | run 31 | met for release 1.1; open for release 1.0 |
 | electrical limits | slew, capacitance, fanout | no miss at any corner | no miss | runs 28 and 26 | met |
 
 Figures from runs are recorded in `runs/runs.rst`, with a record of each run
 that decided something. `runs/signoff.csv` is written by `signoff run
 --record` and holds the figures of runs 26 (`greylock_dbe`) and 28
-(`greylock_dbe_eco1`). The pictures in `runs/ir/` are written by `make
-ir-maps` on run 18's database, and `runs/layout.png` by `make
-layout-picture` on run 27's.
+(`greylock_dbe_eco1`), which run 32 wrote again unchanged. The pictures in
+`runs/ir/` are written by `make ir-maps` on release 1.1's database in run
+32 (full load and the worst shift group, VDD and VSS), and
+`runs/layout.png` by `make layout-picture` on run 27's.
 
 ### Closed and open
 
-Closed by runs 26 to 28 and the checks after them: release 1.0 from an
+Closed by runs 26 to 28 and the checks after them, all run again in one
+`make signoff` by run 32, and the kit's extra DRC rules by run 31:
+release 1.0 from an
 empty build folder and its sign-off; the ECO stage (synthesis with release
 1.0's mapping, splice, sweep, placement with release 1.0's cells locked,
 the proof before routing, repair with every release cell kept at its
@@ -93,18 +97,12 @@ hold-buffer area, the four-state run on the patched RTL, idle power, shift
 IR drop, the IR maps, supply current by pin and grid current density, the
 macro supply connections, shift hold by group, the tie report, the views
 with their read-back, the pin order against release 1.0's, and the
-self-tests of the target scripts, the ECO proof, the pin-order comparison
-and the frozen table's writer).
+self-tests of the target scripts, the ECO proof, the pin-order comparison,
+the frozen table's writer and the repair stage's stop on a moved release
+cell).
 
 Open:
 
-* **The kit's extra DRC rules** have not run to the end on either GDS. In
-  run 29 the extra-rule part of the deck (one thread, flat) had run 3 hours
-  14 minutes on release 1.1's GDS and 3 hours 35 minutes on release 1.0's
-  when the work was landed, which stopped both; run 25 had stopped after
-  2 hours 32 minutes. The front-end, back-end and well parts show no
-  marker. They run outside `make signoff`, which they would push past six
-  hours.
 * The rtl check of either level rests compare points of release 1.0's
   multiplier logic on 20,000 random cycles, not on a proof, as its note
   says: 87 of 29,590 for release 1.0 (run 26) and 86 of 29,602 for release
@@ -189,23 +187,27 @@ Other targets:
 | `make bench` | the testbench in Verilator, every run |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make xcheck` | the four-state Icarus run |
-| `make signoff` | `make final`, then release 1.0's sign-off run beside the ECO 1 stage, then ECO 1's sign-off run with `--record` and the project's checks, reports and views on ECO 1's database |
+| `make signoff` | `make final`, then release 1.0's sign-off run beside the ECO 1 stage, then ECO 1's sign-off run with `--record`, then `make eco1-closing-checks`: the project's checks, reports and views on ECO 1's database beside the kit's extra DRC rules on its GDS |
 | `make eco1-sources` | applies the patches in `eco/` to a copy of `rtl/`, `tb/` and `model/` under `build/greylock_dbe_eco1/src` |
 | `make eco1-final` | the ECO 1 stage on release 1.0's final database: synthesis, splice and sweep, placement of the new cells, the proof, repair passes, routing, antenna rounds, fill, extraction and GDS under `build/greylock_dbe_eco1/` |
 | `make eco1-signoff` | checks the committed frozen table against the two databases (`make eco1-frozen`), then signs off ECO 1 with `signoff/greylock_dbe_eco1.toml` |
-| `make eco1-checks` | the project's checks and the views on ECO 1's database, and the self-tests of the target scripts, the proof, the pin-order comparison and the frozen table's writer |
+| `make eco1-checks` | the project's checks and the views on ECO 1's database, and the self-tests of the target scripts, the proof, the pin-order comparison, the frozen table's writer and the repair stage's stop on a moved release cell |
+| `make eco1-drc-extra` | the kit's main and extra DRC rules on ECO 1's GDS (`signoff/greylock_dbe_eco1_drc.toml --only drc -j 8`) |
+| `make release-drc-extra` | the same on release 1.0's GDS |
 | `make eco1-frozen-update` | writes `signoff/greylock_dbe_eco1_frozen.toml` from the two final databases |
 | `make supply-current` | current of each supply pin and the grid's current density against the kit's DC limits, from the sign-off command's current files |
 
 A stage is rebuilt only when the hash of its inputs changes. `build/` can be a
 link to a cache folder; a clean checkout rebuilds everything from committed
-files. From synthesis to GDS took 63 minutes in run 26 (two and a half
-hours in run 18, on a busier machine), and the ECO 1 stage 32 minutes (run
-27); each sign-off run takes 20 to 25 minutes (runs 26 and 28) and the
-project's checks and views on ECO 1 about 40. The kit's extra DRC rules
-run outside `make signoff`, by `signoff run
-signoff/greylock_dbe_eco1_drc.toml --only drc`, and take over two and a
-half hours (runs 25 and 29).
+files. In run 32, from synthesis to GDS took 60 minutes, the ECO 1 stage
+31 minutes beside release 1.0's sign-off run (17 minutes), ECO 1's
+sign-off run 19 minutes and the project's checks and views on ECO 1 35
+minutes: `make signoff` ran 2 hours 25 minutes. The kit's extra DRC rules
+take two hours on eight threads (run 31), the longest part (latch-up
+rules LU.c and LU.c1) 1 hour 53 minutes on one thread, so with them
+beside the checks `make signoff` takes about 3 hours 50 minutes. With two
+threads or fewer the sign-off command runs the extra rules as one part on
+one thread, which had not ended after 3 hours 35 minutes (run 29).
 
 `HISTORY_DEPTH` is 9 (specification, section Sizing). The cases in
 `tests/cases/` are generated for that depth, and the bench stops with a clear
