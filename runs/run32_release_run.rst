@@ -84,4 +84,4 @@ checkout reaches SIGNOFF PASS for ``greylock_dbe`` and
 ``greylock_dbe_eco1`` and every project check, view read-back and
 self-test, in 2 hours 25 minutes. The kit's extra DRC rules ran beside it
 (run 31); later commits make them the last step of ``make signoff``, run
-on this run's build as run 33, which the machine's shutdown ended before its DRC step (its record).
+on this run's build as run 33, which the machine's shutdown ended before its DRC step (runs table).

@@ -375,3 +375,14 @@ hold slack over every mode and corner.
      - 54,051
      - 56.2%
      - `run32_release_run.rst`
+   * - 33
+     - de2a69e, on run 32's build
+     - ``make eco1-closing-checks``: ``make eco1-checks`` passed (views up to date from run 32, not rebuilt); the extra-rule DRC beside it ended with the machine's shutdown, no verdict
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
