@@ -1,5 +1,5 @@
 Run 11: electrical buffers after the ECO (tried, not taken)
-==========================================================
+===========================================================
 
 A trial at the electrical and clock-pin slew misses of run 10, on run 9's
 ECO database. It ran in a separate work tree at commit 60f1a89 with the

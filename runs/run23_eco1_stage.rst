@@ -38,14 +38,14 @@ proof before routing                           EQUIVALENCE PASS: 21,137 points, 
 Clock leaves and scan
 ---------------------
 
-============================================  =====================================  =====  =====  ========
-New register                                  Clock leaf                             Group  Sinks  Distance
-============================================  =====================================  =====  =====  ========
-``u_acquisition_control/integration_calibrate``  ``clksplit_45_clk``                  2      4      392 um
-``u_command_parser/calibrate``                ``clksplit_45_clk``                    2      5      202 um
-``u_ranking/dump_quiet``                      leaf of ``u_ranking/threshold_clk``    2      7      262 um
-``u_ranking/rank_calibrate``                  leaf of ``u_ranking/threshold_clk``    2      8      189 um
-============================================  =====================================  =====  =====  ========
+=================================================  =====================================  =====  =====  ========
+New register                                       Clock leaf                             Group  Sinks  Distance
+=================================================  =====================================  =====  =====  ========
+``u_acquisition_control/integration_calibrate``    ``clksplit_45_clk``                    2      4      392 um
+``u_command_parser/calibrate``                     ``clksplit_45_clk``                    2      5      202 um
+``u_ranking/dump_quiet``                           leaf of ``u_ranking/threshold_clk``    2      7      262 um
+``u_ranking/rank_calibrate``                       leaf of ``u_ranking/threshold_clk``    2      8      189 um
+=================================================  =====================================  =====  =====  ========
 
 The sink counts include the new register, so no leaf is over the fanout
 limit of 8. ``dump_quiet`` and ``rank_calibrate`` sit behind the gate of
@@ -62,8 +62,8 @@ Repair on fresh parasitics
 =====================  =============================================  ============================  =========
 Pass                   Before                                         After                         Changes
 =====================  =============================================  ============================  =========
-func                   setup -0.656 ns (slow), hold -0.043 ns (fast),  setup +0.172, hold +0.050    35 cells added, 10 resized,
-                       24 pins over a slew limit                                                    95 nets rerouted
+func                   setup -0.656 ns (slow), hold -0.043 ns         setup +0.172, hold +0.050     35 cells added, 10 resized,
+                       (fast), 24 pins over a slew limit                                            95 nets rerouted
 electrical             2 pins over a limit, 2 slow clock pins         none                          2 buffers, 1 clock buffer
 second func            setup -0.117 ns (slow)                         setup +0.117                  1 cell added, 1 resized
 capture                setup 28.273, hold +0.050 ns (fast)            unchanged                     none

@@ -67,7 +67,7 @@ Repair on fresh parasitics
 =============  ==========================================  ===========================  ============================
 Pass           Before                                      After (resizer's estimate)   Changes
 =============  ==========================================  ===========================  ============================
-func           setup -0.656 ns (slow), hold -0.043 ns       setup +0.058, hold +0.050    35 cells added, 15 resized;
+func           setup -0.656 ns (slow), hold -0.043 ns      setup +0.058, hold +0.050    35 cells added, 15 resized;
                (fast), 24 pins over a limit                                             7 release sizes given back
                                                                                         in 2 rounds (8 by count);
                                                                                         102 nets rerouted

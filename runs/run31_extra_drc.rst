@@ -1,5 +1,5 @@
 Run 31: the kit's extra DRC rules to their end, on releases 1.1 and 1.0
-======================================================================
+=======================================================================
 
 ``signoff run signoff/greylock_dbe_eco1_drc.toml --only drc -j 8`` with
 ``[decks] extra_rules = true`` and ``patience = 8``, at commit 7be6830

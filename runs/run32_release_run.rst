@@ -24,7 +24,7 @@ ECO 1 stage (``eco1-final``)                           02:07        proof before
                                                                     databases' table
 ECO 1's sign-off (``eco1-signoff``)                    02:26        SIGNOFF PASS greylock_dbe_eco1: 31 passed; not
                                                                     applicable: rebuilt, levels, record
-project checks, views and self-tests (``eco1-checks``) 03:01        every step passed (below)
+project checks, views, self-tests (``eco1-checks``)    03:01        every step passed (below)
 =====================================================  ===========  ================================================
 
 Sign-off figures
