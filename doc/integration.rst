@@ -421,9 +421,10 @@ on run 27's layout, with setup +0.146 ns and hold +0.027 ns over every mode
 and corner. Run 32, release 1.1's release run, rebuilt both levels from a
 clean checkout with the same layouts and gave both verdicts and every
 figure again. The kit's extra DRC rules, which the sign-off runs leave out
-as at a release, give no marker on release 1.1's GDS (run 31: 862 rules,
-main and extra, two hours on eight threads); ``make eco1-drc-extra`` and
-``make release-drc-extra`` run them on each level's GDS. Release 1.0's sign-off found no short, open or LVS mismatch, with the kit's SRAM macros taken as
+as at a release, give no marker on either level's GDS (862 rules, main
+and extra, on eight threads: release 1.1 in run 31, two hours; release 1.0
+in run 35, 2 hours 27 minutes); ``make eco1-drc-extra`` and ``make
+release-drc-extra`` run them on each level's GDS. Release 1.0's sign-off found no short, open or LVS mismatch, with the kit's SRAM macros taken as
 black boxes, and met every setup, hold, recovery and removal check in all
 modes at all three corners; the worst hold is +0.010 ns (func, fast
 corner, ``scan_in[12]`` into ``u_band/band_sums[531]``). What stays open is

@@ -1,5 +1,5 @@
-Run 31: the kit's extra DRC rules to their end, on releases 1.1 and 1.0
-=======================================================================
+Runs 31 and 35: the kit's extra DRC rules to their end, on releases 1.1 and 1.0
+===============================================================================
 
 ``signoff run signoff/greylock_dbe_eco1_drc.toml --only drc -j 8`` with
 ``[decks] extra_rules = true`` and ``patience = 8``, at commit 7be6830
@@ -83,11 +83,52 @@ run and took the build folder with it. So the command gave no verdict, and
 the parts' marker databases were lost before they were read. This
 attempt gives no result for release 1.0: neither a pass nor a marker.
 
+Second attempt, run 35, on release 1.0's GDS as run 34 rebuilt it from an
+empty build folder (run 34's sign-off of it gives the figures of run 26;
+``--record`` left ``runs/signoff.csv`` unchanged). ``signoff run
+signoff/greylock_dbe_eco1_drc.toml --only drc -j 8 -D
+final=FOLDER --out FOLDER`` from a clone of commit fd78559 (the configuration's
+settings as at 0e4f53e; later commits changed only its comments), with FOLDER the release 1.0 final folder of run 34's build
+and an output folder of its own. It started at 05:03, when run 34's ``make
+final`` ended, and ran beside the rest of run 34: both sign-off runs, the
+ECO stage, the project's checks and, from 06:10, run 34's own extra rules
+on ECO 1's GDS. The comparison of the GDS with the database took until
+05:11.
+
+==========================================================  =====  ========  ==========  =======
+Part                                                        Rules  Time (s)  Memory      Markers
+==========================================================  =====  ========  ==========  =======
+extra 0: the rest of the extra rules                          179     5,770  4.6 GB            0
+extra 1: LU.a                                                   1       775  1.4 GB            0
+extra 2: LU.d                                                   1       804  1.6 GB            0
+extra 3: LU.d1                                                  1       871  2.1 GB            0
+extra 4: LU.c and LU.c1                                         2     8,392  2.7 GB            0
+extra 5: metal, via and slot rules                             88       390  2.9 GB            0
+main deck, front end                                                    360  3.2 GB            0
+main deck, back end                                                     323  2.4 GB            0
+main deck, wells                                                        368  2.0 GB            0
+==========================================================  =====  ========  ==========  =======
+
+The command's result: ``PASS drc 3 of 3 items passed, 8839 s`` (gds/wires:
+0 shapes of the database missing from the GDS; gds/cells: 0 cells
+differ; deck: ran 862 KLayout rules), ``SIGNOFF PARTIAL
+greylock_dbe_eco1`` as ``--only`` gives, with the same two notes (SRAM
+macros as black boxes; density not checked). The configuration names the
+level ``greylock_dbe_eco1``; only the layout folder differs, and the
+deck's rules are the same for both levels. No part wrote a marker, so
+release 1.0's grid, macros and placement carry no marker that the next
+base release must fix. LU.c and LU.c1 took 8,392 s here against 6,805 s
+in run 31 on a single thread each time; this run shared the machine with
+more work than run 31 did, and the difference was not traced further.
+The run took 2 hours 27 minutes.
+
 Result
 ------
 
-The kit's extra DRC rules have run to their end on release 1.1's GDS with
-no marker and the command's PASS for drc. At eight threads they fit beside
-the project's checks after the second verdict, so ``make signoff`` runs
-them as its last step (``make eco1-drc-extra``), beside ``make
-eco1-checks``; ``make release-drc-extra`` runs them on release 1.0's GDS.
+The kit's extra DRC rules have run to their end on both GDS files with no
+marker and the command's PASS for drc: release 1.1 in run 31 (two hours)
+and release 1.0 in run 35 (2 hours 27 minutes). At eight threads they fit
+beside the project's checks after the second verdict, so ``make signoff``
+runs them as its last step on ECO 1's GDS (``make eco1-closing-checks``;
+run 34 is the first ``make signoff`` with that step); ``make
+release-drc-extra`` runs them on release 1.0's GDS.

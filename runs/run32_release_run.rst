@@ -64,8 +64,12 @@ signoff``. Each figure equals the README's for release 1.1 (runs 27 and
   times full load (limit 2%);
 * macro supply: every one of the 1,896 macro supply pin shapes has a via;
 * supply current: worst ratio 0.902 of the kit's limit;
-* layout picture, shift hold by group (worst 0.053 ns, shift_clk3 to
-  itself, at scan inputs) and the tie report;
+* layout picture, shift hold by group and the tie report. This record
+  first gave 0.053 ns (shift_clk3 to itself) as the worst group; that is
+  shift_clk3's own figure, and the worst over the groups is 0.046 ns
+  (shift_clk2 to itself, at scan inputs) in run 34, on the same layout,
+  as in the ECO 1 stage's report (run 27). Run 32's log was lost with its
+  machine, so it was not read again;
 * views: every view read back (GDS, LEF, both netlists, and the timing
   model of each mode at each corner against the block's arcs);
 * pin order equal to release 1.0's;

@@ -386,3 +386,14 @@ hold slack over every mode and corner.
      -
      -
      -
+   * - 35
+     - fd78559, on run 34's release 1.0 GDS
+     - the kit's extra DRC rules on eight threads on release 1.0's GDS: drc PASS, 862 rules, in 2 h 27 min
+     -
+     -
+     -
+     -
+     - no marker, extra rules included
+     -
+     -
+     - `run31_extra_drc.rst`

@@ -18,8 +18,9 @@ from a clean checkout of commit 1ee6da9 with an empty build folder gives
 levels, record` and `SIGNOFF PASS greylock_dbe_eco1: 31 passed; not
 applicable: rebuilt, levels, record`, then every project check, view
 read-back and self-test, in 2 hours 25 minutes. The kit's extra DRC rules
-give no marker on release 1.1's GDS (run 31: PASS for drc, 862 rules, two
-hours on eight threads)**, and are now the last step of `make signoff`. Release 1.0 (commit b978d1e) stays signed off and buildable:
+give no marker on either level's GDS (PASS for drc, 862 rules, on eight
+threads: release 1.1 in run 31, two hours; release 1.0 in run 35, 2 hours
+27 minutes)**, and are now the last step of `make signoff`. Release 1.0 (commit b978d1e) stays signed off and buildable:
 rtl/, tb/, model/, constraints/ and flow/ are as it has them, and run 32
 signs it off again with the figures of run 26.
 
@@ -71,7 +72,7 @@ them).
 | antenna | no net over the ratio | none | none | runs 28 and 26 | met |
 | routing and LVS | no short or open; LVS clean | clean (macros as black boxes) | clean | runs 28 and 26 | met |
 | DRC, the kit's main rules | clean | no marker (590 rules) | no marker | runs 28 and 26 | met |
-| DRC, the kit's extra rules | clean | no marker (862 rules with the main ones); drc PASS in 2 h 0 min on eight threads | no verdict: run 31's attempt ended with the machine's shutdown in the LU.c part, 1 h 40 min in | run 31 | met for release 1.1; open for release 1.0 |
+| DRC, the kit's extra rules | clean | no marker (862 rules with the main ones); drc PASS in 2 h 0 min on eight threads | no marker; drc PASS in 2 h 27 min | runs 31 and 35 | met |
 | electrical limits | slew, capacitance, fanout | no miss at any corner | no miss | runs 28 and 26 | met |
 
 Figures from runs are recorded in `runs/runs.rst`, with a record of each run
@@ -85,7 +86,7 @@ that decided something. `runs/signoff.csv` is written by `signoff run
 ### Closed and open
 
 Closed by runs 26 to 28 and the checks after them, all run again in one
-`make signoff` by run 32, and the kit's extra DRC rules by run 31:
+`make signoff` by run 32, and the kit's extra DRC rules by runs 31 and 35:
 release 1.0 from an
 empty build folder and its sign-off; the ECO stage (synthesis with release
 1.0's mapping, splice, sweep, placement with release 1.0's cells locked,
