@@ -418,9 +418,10 @@ Open items
 Release 1.0 is signed off: run 19 gives SIGNOFF PASS on run 18's layout,
 and run 26 again on a rebuild. Release 1.1 (ECO 1) is signed off by run 28
 on run 27's layout, with setup +0.146 ns and hold +0.027 ns over every mode
-and corner. Run 32, release 1.1's release run, rebuilt both levels from a
-clean checkout with the same layouts and gave both verdicts and every
-figure again. The kit's extra DRC rules, which the sign-off runs leave out
+and corner. Runs 32 and 34 each rebuilt both levels from a clean checkout
+and gave both verdicts and every figure again; run 34, release 1.1's
+release run, is one ``make signoff`` to its last step, the kit's extra DRC
+rules on ECO 1's GDS included. The kit's extra DRC rules, which the sign-off runs leave out
 as at a release, give no marker on either level's GDS (862 rules, main
 and extra, on eight threads: release 1.1 in run 31, two hours; release 1.0
 in run 35, 2 hours 27 minutes); ``make eco1-drc-extra`` and ``make

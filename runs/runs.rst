@@ -386,6 +386,17 @@ hold slack over every mode and corner.
      -
      -
      -
+   * - 34
+     - b1dfe16, clean checkout
+     - release 1.1's release run: ``make signoff`` from an empty build folder to its last step, SIGNOFF PASS for both levels, every project check, and the extra DRC rules on ECO 1's GDS with no marker, in 4 hours 27 minutes
+     - +0.146
+     - 0.00
+     - +0.027
+     - 0
+     - no marker, extra rules included
+     - 54,051
+     - 56.2%
+     - `run34_release_run.rst`
    * - 35
      - fd78559, on run 34's release 1.0 GDS
      - the kit's extra DRC rules on eight threads on release 1.0's GDS: drc PASS, 862 rules, in 2 h 27 min

@@ -12,17 +12,18 @@ spectrum over a 32-bit valid/ready link that also carries its configuration.
 
 **Release 1.1 is release 1.0 with ECO 1, the calibration setting
 (specification, section ECO 1: calibration dumps), built as an ECO on
-release 1.0's final database. Its release run is run 32: `make signoff`
-from a clean checkout of commit 1ee6da9 with an empty build folder gives
+release 1.0's final database. Its release run is run 34: `make signoff`
+from a clean checkout of commit b1dfe16 with an empty build folder gives
 `SIGNOFF PASS greylock_dbe: 30 passed; not applicable: frozen, rebuilt,
 levels, record` and `SIGNOFF PASS greylock_dbe_eco1: 31 passed; not
 applicable: rebuilt, levels, record`, then every project check, view
-read-back and self-test, in 2 hours 25 minutes. The kit's extra DRC rules
-give no marker on either level's GDS (PASS for drc, 862 rules, on eight
-threads: release 1.1 in run 31, two hours; release 1.0 in run 35, 2 hours
-27 minutes)**, and are now the last step of `make signoff`. Release 1.0 (commit b978d1e) stays signed off and buildable:
-rtl/, tb/, model/, constraints/ and flow/ are as it has them, and run 32
-signs it off again with the figures of run 26.
+read-back and self-test, and as its last step the kit's extra DRC rules on
+ECO 1's GDS with no marker, in 4 hours 27 minutes. The extra rules give no marker on
+either level's GDS (PASS for drc, 862 rules, on eight threads: release 1.1
+in runs 31 and 34, release 1.0 in run 35).** Release 1.0 (commit b978d1e)
+stays signed off and buildable: rtl/, tb/, model/, constraints/ and flow/
+are as it has them, and runs 32 and 34 sign it off again with the figures
+of run 26.
 
 ECO 1's RTL, bench and model changes are patches in `eco/` that make
 applies to a copy under `build/greylock_dbe_eco1/src`. The ECO stage
@@ -37,11 +38,11 @@ from an empty build folder on a new machine and signed it off; run 27 is
 the ECO stage on that database (32 minutes), and run 28 the ECO level's
 sign-off, `make eco1-signoff`. The figures below come from runs 27 and 28
 and from the project's checks that `make eco1-checks` runs on run 27's
-database, unless a row names another run. Run 32, the release run,
-rebuilt both levels from an empty build folder with the same layouts (ECO
-netlist byte-equal, GDS equal by `strmcmp`) and gave every one of these
-figures again, sign-off and project checks alike (its record compares
-them).
+database, unless a row names another run. Runs 32 and 34 each rebuilt
+both levels from an empty build folder, on two machines, and gave every
+one of these figures again, sign-off and project checks alike (their
+records compare them; run 34's IR maps and layout picture are
+byte-equal to the committed ones).
 
 ## Targets and results
 
@@ -72,13 +73,13 @@ them).
 | antenna | no net over the ratio | none | none | runs 28 and 26 | met |
 | routing and LVS | no short or open; LVS clean | clean (macros as black boxes) | clean | runs 28 and 26 | met |
 | DRC, the kit's main rules | clean | no marker (590 rules) | no marker | runs 28 and 26 | met |
-| DRC, the kit's extra rules | clean | no marker (862 rules with the main ones); drc PASS in 2 h 0 min on eight threads | no marker; drc PASS in 2 h 27 min | runs 31 and 35 | met |
+| DRC, the kit's extra rules | clean | no marker (862 rules with the main ones); drc PASS in 2 h 0 min on eight threads (run 31), 2 h 25 min in `make signoff` (run 34) | no marker; drc PASS in 2 h 27 min | runs 31, 34 and 35 | met |
 | electrical limits | slew, capacitance, fanout | no miss at any corner | no miss | runs 28 and 26 | met |
 
 Figures from runs are recorded in `runs/runs.rst`, with a record of each run
 that decided something. `runs/signoff.csv` is written by `signoff run
 --record` and holds the figures of runs 26 (`greylock_dbe`) and 28
-(`greylock_dbe_eco1`), which run 32 wrote again unchanged. The pictures in
+(`greylock_dbe_eco1`), which runs 32 and 34 wrote again unchanged. The pictures in
 `runs/ir/` are written by `make ir-maps` on release 1.1's database in run
 32 (full load and the worst shift group, VDD and VSS), and
 `runs/layout.png` by `make layout-picture` on run 27's.
@@ -86,7 +87,8 @@ that decided something. `runs/signoff.csv` is written by `signoff run
 ### Closed and open
 
 Closed by runs 26 to 28 and the checks after them, all run again in one
-`make signoff` by run 32, and the kit's extra DRC rules by runs 31 and 35:
+`make signoff` by runs 32 and 34, and the kit's extra DRC rules by runs
+31, 34 and 35:
 release 1.0 from an
 empty build folder and its sign-off; the ECO stage (synthesis with release
 1.0's mapping, splice, sweep, placement with release 1.0's cells locked,
@@ -200,15 +202,15 @@ Other targets:
 
 A stage is rebuilt only when the hash of its inputs changes. `build/` can be a
 link to a cache folder; a clean checkout rebuilds everything from committed
-files. In run 32, from synthesis to GDS took 60 minutes, the ECO 1 stage
-31 minutes beside release 1.0's sign-off run (17 minutes), ECO 1's
-sign-off run 19 minutes and the project's checks and views on ECO 1 35
-minutes: `make signoff` ran 2 hours 25 minutes. The kit's extra DRC rules
-take two hours on eight threads (run 31), the longest part (latch-up
-rules LU.c and LU.c1) 1 hour 53 minutes on one thread, so with them
-beside the checks `make signoff` takes about 3 hours 50 minutes. With two
-threads or fewer the sign-off command runs the extra rules as one part on
-one thread, which had not ended after 3 hours 35 minutes (run 29).
+files. In run 34, from synthesis to GDS took 63 minutes, the ECO 1 stage
+34 minutes beside release 1.0's sign-off run (20 minutes), ECO 1's
+sign-off run 23 minutes, and the last step 2 hours 25 minutes: the kit's extra DRC
+rules on eight threads, whose longest part (latch-up rules LU.c and LU.c1)
+runs on one thread, beside the project's checks and views on ECO 1 (44
+minutes). `make signoff` ran 4 hours 27 minutes, with run 35 (the extra rules on
+release 1.0's GDS) beside it from the end of `make final` on. With two threads or
+fewer the sign-off command runs the extra rules as one part on one
+thread, which had not ended after 3 hours 35 minutes (run 29).
 
 `HISTORY_DEPTH` is 9 (specification, section Sizing). The cases in
 `tests/cases/` are generated for that depth, and the bench stops with a clear
