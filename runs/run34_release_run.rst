@@ -119,3 +119,11 @@ Result
 ``greylock_dbe_eco1``, every project check, view read-back and self-test,
 and the kit's extra DRC rules on ECO 1's GDS with no marker. This is
 release 1.1's release run.
+
+After the run, ``make eco1-closing-checks`` of commit cec27c2, whose dry
+run only prints the DRC command, was run on this run's build with two
+fast steps named in place of the real ones (``ECO1_CHECKS`` and
+``ECO1_DRC_COMMAND``): it passed with ``eco1-pin-order`` and ``true``,
+failed with a DRC command that fails (``false``), failed with an unknown
+checks target, and ``make -n`` started nothing and wrote no log.
+
