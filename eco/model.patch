@@ -327,7 +327,7 @@ diff -ruN a/model/greylock_model.py b/model/greylock_model.py
 diff -ruN a/model/make_cases.py b/model/make_cases.py
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -123,6 +123,7 @@
+@@ -131,6 +131,7 @@
          self.commands = []
          self.latency = None
          self.scheduled = []
@@ -335,7 +335,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          self.op(OP_CONFIG, depth, CONFIG_FIGURES if figures else 0)
          self.watchdog_index = len(self.script)
          self.op(OP_WATCHDOG)
-@@ -157,11 +158,13 @@
+@@ -165,11 +166,13 @@
          return self.block.tick(valid, h, v)
  
      def idle(self, cycles):
@@ -349,7 +349,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          self.op(OP_SETTLE, 0, cycles)
          for _ in range(cycles):
              self.tick()
-@@ -184,6 +187,8 @@
+@@ -192,6 +195,8 @@
                  entries.append((False, 0, 0))
          if sample != len(h):
              raise ValueError("valid pattern does not match the samples")
@@ -358,7 +358,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
          # Run the model, noting the entries that close an integration
          markers = []
-@@ -242,6 +247,20 @@
+@@ -250,6 +255,20 @@
          self.op(OP_POST, len(words), offset)
          self.block.post(list(words))
  
@@ -379,7 +379,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      def command(self, opcode, argument=0, data=()):
          self.post([(opcode << 24) | argument] + list(data))
  
-@@ -355,6 +374,7 @@
+@@ -389,6 +408,7 @@
          self.finish(drops_allowed)
  
      def finish(self, drops_allowed=False, quiet=2500):
@@ -387,7 +387,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          self.op(OP_END, END_DROPS_ALLOWED if drops_allowed else 0, quiet)
          for _ in range(quiet):
              self.tick()
-@@ -981,6 +1001,304 @@
+@@ -1048,6 +1068,304 @@
      return case
  
  
@@ -692,7 +692,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  CASES = [
      case_workload,
      case_tones,
-@@ -993,22 +1311,28 @@
+@@ -1060,22 +1378,28 @@
      case_commands,
      case_link_reset,
      case_table_packets,

@@ -44,7 +44,7 @@ diff -ruN a/tb/bench.mk b/tb/bench.mk
 diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
 --- a/tb/greylock_dbe_tb.sv
 +++ b/tb/greylock_dbe_tb.sv
-@@ -354,7 +354,7 @@
+@@ -474,7 +474,7 @@
      if (rx_offset >= 0) begin
        wanted = packets[rx_offset + rx_index];
        if (rx_type == 3 && rx_index == 1 && word[23:16] != wanted[23:16]) begin
@@ -53,7 +53,7 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
                   word[23:16], depth, word[23:16]);
          $finish;
          return;
-@@ -743,7 +743,7 @@
+@@ -894,7 +894,7 @@
      end
  
      // Load the case

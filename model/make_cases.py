@@ -31,6 +31,9 @@ OP_TRIGGER = 0x1A
 OP_CORE_RESET = 0x1B
 OP_LINK_RESET = 0x1C
 OP_FULL_LOAD = 0x1D
+OP_POST_REPEAT = 0x1E
+OP_STATUS_FORM = 0x1F
+OP_FORM_CHECK = 0x20
 
 READY_LOW = 0
 READY_HIGH = 1
@@ -51,6 +54,11 @@ END_DROPS_ALLOWED = 1
 MARKER = 1 << 17
 VALID = 1 << 16
 RECORD = 0xEC
+
+# Readout buffer and status packet, in words, and the counter limit
+READOUT_WORDS = 256
+STATUS_WORDS = 9
+COUNTER_LIMIT = 65535
 
 LATENCY = 1200
 TABLE_SETTLE = 3700
@@ -250,6 +258,32 @@ class Case:
 
     def status(self):
         self.command(gm.OP_REQUEST_STATUS)
+
+    def post_repeat(self, words, count, gap=0, less_earlier_drops=False):
+        """Post one packet count times, with gap idle link cycles after each.
+
+        With less_earlier_drops the bench posts it fewer times, by the drops
+        counted before the form checks began, which the model cannot predict.
+        The model does not see these packets, so their status packets are
+        checked by form. Returns the most core cycles that the link needs.
+        """
+        offset = self._store(words)
+        self.op(OP_POST_REPEAT, (int(less_earlier_drops) << 23) | count,
+                (gap << 16) | offset)
+        return count * (len(words) + gap) * gm.LINK_WORD_CYCLES
+
+    def status_form(self):
+        """Check later status packets by form, from the next sequence."""
+        self.op(OP_STATUS_FORM, 0, self.block.sequence)
+
+    def form_check(self, arrivals, dropped):
+        """Mark the next request as a check.
+
+        The bench counts the status packets that arrived since the last check
+        against arrivals, and the drops that it computes for the check's own
+        packet, all that the block has counted, against dropped.
+        """
+        self.op(OP_FORM_CHECK, arrivals, dropped)
 
     def post_partial(self, words, count):
         """Send the first words of a packet and leave it open."""
@@ -678,7 +712,8 @@ def case_restart(depth):
 
 
 def case_backpressure(depth):
-    case = Case("backpressure", "tlm_ready low for ten dumps", depth, seed=7)
+    case = Case("backpressure", "tlm_ready low for ten dumps, then "
+                "dropped_packets to its limit", depth, seed=7)
     case.prologue(control=1)
     case.start()
     case.drive(*case.noise(dump_end(0) + 1400))
@@ -707,7 +742,39 @@ def case_backpressure(depth):
     case.idle(400)
     case.tlm_ready(READY_HIGH)
     case.idle(2000)
-    case.epilogue(drops_allowed=True)
+    case.text("status with an empty readout buffer")
+    case.status()
+    case.settle(400)
+    case.status_form()
+
+    # Space the requests that fill the buffer, because a status packet takes
+    # about ten core cycles to write and more than seven waiting requests
+    # would merge into one packet. Every packet that fits the empty buffer
+    # must arrive at the check.
+    capacity = READOUT_WORDS // STATUS_WORDS
+    request = [gm.OP_REQUEST_STATUS << 24]
+
+    # Bring the count to its limit exactly, then past it. The bench shortens
+    # the first burst by the drops of the steps above. The second burst is
+    # odd, because a counter that steps between 65,534 and 65,535 past its
+    # limit reads right after an even number of drops.
+    total = 0
+    for drops in (COUNTER_LIMIT, 41):
+        total += drops
+        case.text("tlm_ready low, %d status requests, then more until %d "
+                  "are dropped in all" % (capacity, total))
+        case.tlm_ready(READY_LOW)
+        cycles = case.post_repeat(request, capacity, gap=7)
+        cycles += case.post_repeat(request, drops,
+                                   less_earlier_drops=total == drops)
+        case.settle(int(cycles * 1.02) + 200)
+        case.text("buffer drained, then one status request")
+        case.tlm_ready(READY_HIGH)
+        case.idle(1500)
+        case.form_check(capacity, total)
+        case.post_repeat(request, 1)
+        case.settle(300)
+    case.finish(drops_allowed=True)
     return case
 
 

@@ -108,11 +108,6 @@ module = "command_parser"
 text = ["default: ;"]
 reason = "register addresses other than 0 to 2 are rejected as bad before the register write, so the default item is never reached"
 
-[[coverage.exclude]]
-module = "telemetry_builder"
-text = ["dropped_sum[16] ? 16'hffff"]
-reason = "dropped_packets saturates only after 65,535 dropped packets, far beyond any bench run"
-
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -33,8 +33,13 @@ module greylock_dbe_tb;
   localparam logic [7:0] OP_CORE_RESET = 8'h1B;
   localparam logic [7:0] OP_LINK_RESET = 8'h1C;
   localparam logic [7:0] OP_FULL_LOAD = 8'h1D;
+  localparam logic [7:0] OP_POST_REPEAT = 8'h1E;
+  localparam logic [7:0] OP_STATUS_FORM = 8'h1F;
+  localparam logic [7:0] OP_FORM_CHECK = 8'h20;
 
   localparam logic [31:0] ABORT_WORD = 32'hF000_0000;
+  localparam logic [7:0] REQUEST_STATUS = 8'h08;
+  localparam int COUNTER_LIMIT = 65535;
   localparam logic [7:0] RECORD_MARK = 8'hEC;
   localparam int DUMP_INTERVAL_LIMIT = 1030;
   localparam int SHORTEST_DUMP_CYCLES = 4 * 256;
@@ -157,6 +162,8 @@ module greylock_dbe_tb;
   int post_offset[POSTS];
   int post_count[POSTS];
   bit post_partial[POSTS];
+  int post_repeat[POSTS];
+  int post_gap[POSTS];
   int post_write = 0;
   int post_read = 0;
 
@@ -194,6 +201,8 @@ module greylock_dbe_tb;
   int  sender_accepted = 0;
   bit  sender_partial = 1'b0;
   bit  sender_queued = 1'b0;
+  int  sender_slot = 0;
+  int  sender_wait = 0;
 
   bit  rx_in_packet = 1'b0;
   int  rx_index = 0;
@@ -209,6 +218,24 @@ module greylock_dbe_tb;
   int  rx_taken = 0;
   int  packets_received = 0;
   int  packets_cut = 0;
+
+  // Status packets checked by form. Their sequence numbers wrap many times, so each packet's
+  // place is counted from the status requests taken since the form checks began.
+  bit     form_mode = 1'b0;
+  int     form_base = 0;
+  longint form_taken = 0;
+  longint form_arrived = 0;
+  longint form_place = -1;
+  longint form_floor = -1;
+  longint form_expected = -1;
+  longint form_drops_base = 0;
+  int     form_since_check = 0;
+  int     form_checks = 0;
+  longint rx_place = 0;
+  bit     rx_form = 1'b0;
+  int     rx_dropped = 0;
+  logic [31:0] status_template[9];
+  bit     status_template_valid = 1'b0;
 
   // Figures
   longint header_cycle = 0;
@@ -285,6 +312,94 @@ module greylock_dbe_tb;
     measured_headers++;
   endfunction
 
+  // Count a status request taken while status packets are checked by form
+  function automatic void form_request_taken();
+    if (cmd_data[31:24] != REQUEST_STATUS || !cmd_last) begin
+      fail($sformatf("command word %08h taken while only status requests are expected", cmd_data));
+      return;
+    end
+    form_taken++;
+    if (form_taken % 16384 == 0) begin
+      $display("bench: [%0d] %0d status requests taken", cycle, form_taken);
+    end
+  endfunction
+
+  // Place a status packet at the first request after the last packet, or after the check
+  // request, whose number matches its sequence number modulo 256
+  function automatic void form_header(logic [31:0] word, int kind, int number, logic last);
+    longint lowest;
+    longint place;
+    if (kind != 3 || word[19:8] != 12'd0) begin
+      fail($sformatf("packet %08h arrived where only status packets can", word));
+      return;
+    end
+    lowest = form_place + 1;
+    if (form_floor > lowest) lowest = form_floor;
+    place = lowest + longint'((((number - form_base - int'(lowest % 256)) % 256) + 256) % 256);
+    if (place >= form_taken) begin
+      fail($sformatf("status seq %0d has no request: %0d taken, the next one due is %0d", number,
+                     form_taken, lowest));
+    end
+    if (last) fail($sformatf("header of status seq %0d carries tlm_last", number));
+    rx_in_packet = 1'b1;
+    rx_index = 0;
+    rx_length = 8;
+    rx_offset = -1;
+    rx_sequence = number;
+    rx_epoch = epoch;
+    rx_type = kind;
+    rx_dump = 0;
+    rx_mismatches = 0;
+    rx_cut_allowed = 1'b0;
+    rx_cut_required = 1'b0;
+    rx_form = 1'b1;
+    rx_place = place;
+  endfunction
+
+  // Every request before this packet's own was answered by a packet that arrived or was dropped
+  function automatic longint form_dropped();
+    return form_drops_base + rx_place - form_arrived;
+  endfunction
+
+  function automatic void form_word(logic [31:0] word);
+    logic [31:0] wanted;
+    longint dropped;
+    wanted = status_template[rx_index];
+    if (rx_index == 6) begin
+      dropped = form_dropped();
+      wanted[15:0] = dropped > COUNTER_LIMIT ? 16'hFFFF : dropped[15:0];
+      rx_dropped = int'(word[15:0]);
+    end
+    if (word != wanted) begin
+      rx_mismatches++;
+      if (rx_mismatches <= 4) begin
+        fail($sformatf("status seq %0d (request %0d) word %0d: expected %08h, got %08h",
+                       rx_sequence, rx_place, rx_index, wanted, word));
+      end
+    end
+  endfunction
+
+  function automatic void form_packet_end();
+    longint dropped;
+    dropped = form_dropped();
+    if (rx_place == form_floor) begin
+      $display("bench: [%0d] status seq %0d answers request %0d: %0d arrived, %0d dropped, %0d reported, %s",
+               cycle, rx_sequence, rx_place, form_arrived, dropped, rx_dropped,
+               rx_mismatches == 0 ? "matches" : "differs");
+      if (form_expected >= 0 && dropped != form_expected) begin
+        fail($sformatf("status seq %0d follows %0d dropped packets, but the case was built for %0d",
+                       rx_sequence, dropped, form_expected));
+      end
+      form_floor = -1;
+    end else begin
+      form_since_check++;
+      $display("bench: [%0d] status seq %0d answers request %0d, %0d reported dropped, %s", cycle,
+               rx_sequence, rx_place, rx_dropped, rx_mismatches == 0 ? "matches" : "differs");
+    end
+    form_arrived++;
+    form_place = rx_place;
+  endfunction
+
   // Receive one telemetry word
   function automatic void receive(logic [31:0] word, logic last);
     logic [31:0] wanted;
@@ -304,6 +419,10 @@ module greylock_dbe_tb;
       if (!((kind == 1 && length == 44) || (kind == 2 && length == 128) ||
             (kind == 3 && length == 8))) begin
         fail($sformatf("bad packet header %08h", word));
+        return;
+      end
+      if (form_mode) begin
+        form_header(word, kind, number, last);
         return;
       end
       offset = expected_offset[epoch][number];
@@ -329,6 +448,7 @@ module greylock_dbe_tb;
       rx_mismatches = 0;
       rx_cut_allowed = 1'b0;
       rx_cut_required = 1'b0;
+      rx_form = 1'b0;
       if (kind == 1) band_header_arrived(rx_dump);
       return;
     end
@@ -369,13 +489,28 @@ module greylock_dbe_tb;
                          rx_sequence, kind_name(rx_type), rx_dump, rx_index, wanted, word));
         end
       end
-      if (rx_type == 3 && rx_index == 6) check_drops(int'(word[15:0]));
+      if (rx_type == 3 && rx_index == 6) begin
+        rx_dropped = int'(word[15:0]);
+        check_drops(rx_dropped);
+      end
+    end else if (rx_form) begin
+      form_word(word);
     end
     if (last != (rx_index == rx_length)) begin
       fail($sformatf("packet seq %0d word %0d: tlm_last is %0d", rx_sequence, rx_index, last));
     end
     if (rx_index == rx_length || last) begin
       rx_in_packet = 1'b0;
+      if (rx_form) begin
+        packets_received++;
+        form_packet_end();
+        return;
+      end
+      if (rx_type == 3 && rx_offset >= 0) begin
+        for (int i = 0; i <= 8; i++) status_template[i] = packets[rx_offset + i];
+        form_drops_base = rx_dropped;
+        status_template_valid = 1'b1;
+      end
       received[rx_epoch][rx_sequence] = 1'b1;
       last_sequence[rx_epoch] = rx_sequence;
       packets_received++;
@@ -498,6 +633,7 @@ module greylock_dbe_tb;
     end else begin
       if (cmd_valid && cmd_ready && sender_busy) begin
         sender_accepted++;
+        if (form_mode) form_request_taken();
         if (sender_accepted == sender_count) begin
           sender_busy = 1'b0;
           sender_open = sender_partial;
@@ -507,10 +643,15 @@ module greylock_dbe_tb;
         if (core_release_done != core_release_requests) begin
           start_packet(core_release_offset, core_release_count, 1'b0, 1'b0);
           core_release_done++;
+        end else if (post_read != post_write && sender_wait > 0) begin
+          sender_wait--;
         end else if (post_read != post_write) begin
-          start_packet(post_offset[post_read % POSTS], post_count[post_read % POSTS],
-                       post_partial[post_read % POSTS], 1'b1);
-          post_read++;
+          sender_slot = post_read % POSTS;
+          start_packet(post_offset[sender_slot], post_count[sender_slot], post_partial[sender_slot],
+                       1'b1);
+          sender_wait = post_gap[sender_slot];
+          post_repeat[sender_slot]--;
+          if (post_repeat[sender_slot] == 0) post_read++;
         end
       end
       if (sender_busy) begin
@@ -572,7 +713,10 @@ module greylock_dbe_tb;
           // Offer the next command in the first cycle after the reset ends, putting back a
           // queued packet that had not begun
           if (link_release_valid) begin
-            if (sender_busy && sender_queued) post_read--;
+            if (sender_busy && sender_queued) begin
+              if (post_repeat[sender_slot] == 0) post_read--;
+              post_repeat[sender_slot]++;
+            end
             start_packet(link_release_offset, link_release_count, 1'b0, 1'b0);
             cmd_valid <= #(LINK_DRIVE_NS) 1'b1;
             cmd_data <= #(LINK_DRIVE_NS) commands[link_release_offset][31:0];
@@ -713,6 +857,11 @@ module greylock_dbe_tb;
       end
     end
     if (last >= 0 && !received[last_epoch][last]) fail("the final status packet never arrived");
+    if (form_floor >= 0) fail($sformatf("status request %0d was never answered", form_floor));
+    if (form_mode) begin
+      $display("bench: %0d status requests taken by form, %0d packets arrived, %0d checks",
+               form_taken, form_arrived, form_checks);
+    end
     $display("bench: %0d packets received, %0d cut, %0d missing in the last epoch", packets_received,
              packets_cut, missing);
   endfunction
@@ -726,6 +875,8 @@ module greylock_dbe_tb;
     int a;
     int b;
     int quiet;
+    int length;
+    int repeats;
 
     // Assert both resets before the first clock edge. They fall rather than start low, so
     // that the asynchronous resets act on a random start at once.
@@ -801,7 +952,55 @@ module greylock_dbe_tb;
           post_offset[post_write % POSTS] = b;
           post_count[post_write % POSTS] = a;
           post_partial[post_write % POSTS] = word[63:56] == OP_POST_PARTIAL;
+          post_repeat[post_write % POSTS] = 1;
+          post_gap[post_write % POSTS] = 0;
           post_write++;
+        end
+        OP_POST_REPEAT: begin
+          length = 1;
+          while (!commands[(b & 16'hFFFF) + length - 1][32]) length++;
+          repeats = a & 24'h7F_FFFF;
+
+          // Post fewer by the drops counted before the form checks began, which the case
+          // cannot know, so that a burst can bring the count to a set total
+          if (a[23]) begin
+            if (form_drops_base > repeats) begin
+              fail($sformatf("%0d drops counted before the form checks, more than the %0d posts that should reach the total",
+                             form_drops_base, repeats));
+            end else begin
+              repeats -= int'(form_drops_base);
+            end
+            $display("bench: [%0d] command %08h posted %0d times, %0d fewer for the drops counted before the form checks",
+                     cycle, commands[b & 16'hFFFF][31:0], repeats, form_drops_base);
+          end else begin
+            $display("bench: [%0d] command %08h posted %0d time%s", cycle,
+                     commands[b & 16'hFFFF][31:0], repeats, repeats == 1 ? "" : "s");
+          end
+          post_offset[post_write % POSTS] = b & 16'hFFFF;
+          post_count[post_write % POSTS] = length;
+          post_partial[post_write % POSTS] = 1'b0;
+          post_repeat[post_write % POSTS] = repeats;
+          post_gap[post_write % POSTS] = b >> 16;
+          if (repeats > 0) post_write++;
+        end
+        OP_STATUS_FORM: begin
+          if (!status_template_valid) fail("status checked by form before a listed status arrived");
+          $display("bench: [%0d] status packets checked by form from seq %0d", cycle, b & 255);
+          form_mode = 1'b1;
+          form_base = b & 255;
+        end
+        OP_FORM_CHECK: begin
+          if (form_since_check != a) begin
+            fail($sformatf("%0d status packets arrived since the last check, the case expects %0d",
+                           form_since_check, a));
+          end else begin
+            $display("bench: [%0d] %0d status packets arrived since the last check", cycle,
+                     form_since_check);
+          end
+          form_since_check = 0;
+          form_floor = form_taken;
+          form_expected = b;
+          form_checks++;
         end
         OP_TLM_READY: ready_mode = a;
         OP_LATENCY_LIMIT: latency_limit = b;
