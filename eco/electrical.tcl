@@ -1,7 +1,7 @@
-# ECO 1 electrical repair pass
+# ECO electrical repair pass
 
 source [file join [file dirname [info script]] repair_lib.tcl]
-begin_stage "eco1 electrical"
+begin_stage "$eco_level electrical"
 
 set input $::env(ELECTRICAL_INPUT)
 set spef $::env(ELECTRICAL_SPEF)
@@ -84,7 +84,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 read_parasitics $spef 1.0
 set names [lsort -unique [concat $names [violators]]]
 step "[llength $names] pins over a limit, [llength [concat {*}[dict values $slow]]] slow clock pins"
-set out [open $report_dir/eco1.electrical.before.txt w]
+set out [open $report_dir/$eco_level.electrical.before.txt w]
 puts $out [join $names "\n"]
 close $out
 
@@ -212,9 +212,9 @@ foreach name $names {
         # Give each further group of eight loads a tie cell of its own
         set groups [load_groups [loads $net] $fanout_limit]
         foreach group [lrange $groups 1 end] {
-            set tie_net [new_net eco1_tie_net_$ties]
+            set tie_net [new_net ${eco_level}_tie_net_$ties]
             move_loads $group $tie_net
-            add_cell $source_cell eco1_tie_$ties [middle $group] "" $tie_net
+            add_cell $source_cell ${eco_level}_tie_$ties [middle $group] "" $tie_net
             incr ties
         }
         dict set buffered $net 1
@@ -223,9 +223,9 @@ foreach name $names {
     if {[$iterm isOutputSignal]} {
         set part 0
         foreach group [load_groups [loads $net] $fanout_limit] {
-            set group_net [new_net eco1_electrical_net_${buffers}_$part]
+            set group_net [new_net ${eco_level}_electrical_net_${buffers}_$part]
             move_loads $group $group_net
-            add_cell sg13g2_buf_8 eco1_electrical_buffer_${buffers}_$part [center $source] $net $group_net
+            add_cell sg13g2_buf_8 ${eco_level}_electrical_buffer_${buffers}_$part [center $source] $net $group_net
             incr part
         }
         dict set buffered $net 1
@@ -237,9 +237,9 @@ foreach name $names {
             set y [expr {$y < ([$macro yMin] + [$macro yMax]) / 2 ? [$macro yMin] - round(($macro_halo + 3.78) * $dbu) : [$macro yMax] + round($macro_halo * $dbu)}]
             set location [list $x $y]
         }
-        set group_net [new_net eco1_electrical_net_$buffers]
+        set group_net [new_net ${eco_level}_electrical_net_$buffers]
         move_loads [list $iterm] $group_net
-        add_cell sg13g2_buf_4 eco1_electrical_buffer_$buffers $location $net $group_net
+        add_cell sg13g2_buf_4 ${eco_level}_electrical_buffer_$buffers $location $net $group_net
     }
     incr buffers
 }
@@ -272,9 +272,9 @@ foreach net [lsort -unique $clock_nets] {
         }
     }
     foreach group $groups {
-        set clock_net [new_net eco1_clock_net_$clock_buffers CLOCK]
+        set clock_net [new_net ${eco_level}_clock_net_$clock_buffers CLOCK]
         move_loads $group $clock_net
-        add_cell [$master getName] eco1_clock_buffer_$clock_buffers [middle $group] $feed $clock_net
+        add_cell [$master getName] ${eco_level}_clock_buffer_$clock_buffers [middle $group] $feed $clock_net
         incr clock_buffers
     }
 }
@@ -283,9 +283,9 @@ foreach net [lsort -unique $clock_nets] {
 # wider than 80 um
 dict for {net pins} $slow {
     foreach group [spread_groups $pins 80] {
-        set clock_net [new_net eco1_clock_net_$clock_buffers CLOCK]
+        set clock_net [new_net ${eco_level}_clock_net_$clock_buffers CLOCK]
         move_loads $group $clock_net
-        add_cell sg13g2_buf_8 eco1_clock_buffer_$clock_buffers [middle $group] $net $clock_net
+        add_cell sg13g2_buf_8 ${eco_level}_clock_buffer_$clock_buffers [middle $group] $net $clock_net
         incr clock_buffers
     }
 }

@@ -1,7 +1,7 @@
-# ECO 1 final views
+# ECO final views
 
 source [file join [file dirname [info script]] repair_lib.tcl]
-begin_stage "eco1 final"
+begin_stage "$eco_level final"
 
 read_kit
 read_db $eco_dir/$design.odb
@@ -16,7 +16,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$
 # cells are locked around each round, so that the placer makes room for the
 # diodes among the ECO's own cells only.
 step "antenna check"
-check_antennas -report_file $report_dir/eco1.final.antenna_before.txt
+check_antennas -report_file $report_dir/$eco_level.final.antenna_before.txt
 set antennas [ant::antenna_violation_count]
 set antennas_before $antennas
 step "$antennas antenna violations"
@@ -48,7 +48,7 @@ while {$antennas > 0 && $round < 4} {
         dict set rerouted $name 1
     }
     set markers [route_detail final]
-    check_antennas -report_file $report_dir/eco1.final.antenna.txt
+    check_antennas -report_file $report_dir/$eco_level.final.antenna.txt
     set antennas [ant::antenna_violation_count]
     step "$antennas antenna violations after round $round, $markers routing violations"
 }

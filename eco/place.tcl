@@ -1,8 +1,9 @@
-# ECO 1 placement of the new cells
+# ECO placement of the new cells
 
 source [file join [file dirname [info script]] .. flow lib.tcl]
 source [file join [file dirname [info script]] .. flow cell_places.tcl]
-begin_stage "eco1 place"
+set eco_level [expr {[info exists ::env(ECO_LEVEL)] ? $::env(ECO_LEVEL) : "eco1"}]
+begin_stage "$eco_level place"
 
 set splice_dir $::env(ECO_SPLICE_DIR)
 read_kit
@@ -87,7 +88,7 @@ foreach inst [$block getInsts] {
 step "$rerouted nets to route again"
 global_connect
 
-set out [open $report_dir/eco1.place.summary.txt w]
+set out [open $report_dir/$eco_level.place.summary.txt w]
 puts $out "new_cells [dict size $new_cells]"
 puts $out [format "largest_move_um %.1f" $worst]
 puts $out "nets_unrouted $rerouted"

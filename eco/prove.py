@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# ECO 1 equivalence of the spliced netlist
+# ECO equivalence of the spliced netlist
 
 import argparse
 import os
@@ -16,10 +16,11 @@ parser.add_argument("--liberty", required=True)
 parser.add_argument("--report", required=True)
 arguments = parser.parse_args()
 started = time.time()
+level = os.environ.get("ECO_LEVEL", "eco1")
 
 
 def step(message):
-    print(f"[eco1 prove {time.time() - started:7.1f} s] {message}", flush=True)
+    print(f"[{level} prove {time.time() - started:7.1f} s] {message}", flush=True)
 
 
 # Scan and test mode held off, as in functional mode

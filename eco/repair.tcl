@@ -1,9 +1,9 @@
-# ECO 1 timing repair pass
+# ECO timing repair pass
 
 source [file join [file dirname [info script]] repair_lib.tcl]
 set pass $::env(ECO_PASS)
 set label $::env(ECO_LABEL)
-begin_stage "eco1 $label"
+begin_stage "$eco_level $label"
 
 # Load the pass's database, constraints and parasitics
 # Shift mode is timed at the fast corner alone, because a session with both

@@ -1,8 +1,11 @@
-# ECO 1 repair library
+# ECO repair library
 
 source [file join [file dirname [file normalize [info script]]] .. flow lib.tcl]
 source $flow_dir/cell_places.tcl
 set eco_dir $build_dir/eco
+
+# Level whose names the new cells and reports take
+set eco_level [expr {[info exists ::env(ECO_LEVEL)] ? $::env(ECO_LEVEL) : "eco1"}]
 
 # Names in a file, one a line, as a set
 proc read_names {file} {
@@ -300,20 +303,20 @@ proc route_detail {label} {
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     set_thread_count 8
-    detailed_route -output_drc $::report_dir/eco1.$label.drc.rpt -verbose 1
+    detailed_route -output_drc $::report_dir/$::eco_level.$label.drc.rpt -verbose 1
     set_thread_count 4
     global_connect
     return [drt::detailed_route_num_drvs]
 }
 
 proc antenna_count {label} {
-    check_antennas -report_file $::report_dir/eco1.$label.antenna.txt
+    check_antennas -report_file $::report_dir/$::eco_level.$label.antenna.txt
     return [ant::antenna_violation_count]
 }
 
 # Write a step's figures, one name and value a line
 proc write_summary {label figures} {
-    set out [open $::report_dir/eco1.$label.summary.txt w]
+    set out [open $::report_dir/$::eco_level.$label.summary.txt w]
     foreach {name value} $figures {
         puts $out [format "%-26s %s" $name $value]
     }

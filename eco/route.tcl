@@ -1,7 +1,7 @@
-# ECO 1 routing of the spliced nets
+# ECO routing of the spliced nets
 
 source [file join [file dirname [info script]] repair_lib.tcl]
-begin_stage "eco1 route"
+begin_stage "$eco_level route"
 
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)

@@ -1,4 +1,4 @@
-# ECO 1 splice into the release database
+# ECO splice into the base database
 
 import os
 import re
@@ -12,10 +12,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist as nl
 
 started = time.time()
+level = os.environ.get("ECO_LEVEL", "eco1")
 
 
 def step(message):
-    print(f"[eco1 splice {time.time() - started:7.1f} s] {message}", flush=True)
+    print(f"[{level} splice {time.time() - started:7.1f} s] {message}", flush=True)
 
 
 def escaped(name):
@@ -138,7 +139,7 @@ counter = [0]
 
 def new_name(unit, prefix):
     counter[0] += 1
-    return f"{unit}/eco1_{prefix}{counter[0]}" if unit else f"eco1_{prefix}{counter[0]}"
+    return f"{unit}/{level}_{prefix}{counter[0]}" if unit else f"{level}_{prefix}{counter[0]}"
 
 
 def create_instance(cell_type, name):
@@ -424,6 +425,11 @@ def clock_leaves(net, seen=None):
     return list(dict.fromkeys(found))
 
 
+# Root of a clock leaf: a group's root gate, or the link clock multiplexer,
+# whose test input group 3 feeds
+LINK_GROUP = 3
+
+
 def root_group(net):
     for _ in range(64):
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
@@ -435,10 +441,14 @@ def root_group(net):
         if match:
             return int(match.group(1))
         if name.startswith("u_link_clock_mux/"):
-            return None
+            return "link"
         pin = "CLK" if library.kind(inst.getMaster().getName()) == "gate" else "A"
         net = inst.findITerm(pin).getNet()
     return None
+
+
+def output_net(inst):
+    return next(iterm for iterm in inst.getITerms() if iterm.isOutputSignal()).getNet()
 
 
 def sinks(net):
@@ -462,11 +472,13 @@ for name in new_flops:
         raise RuntimeError(f"clock gate {gate} of {name} is not in the database")
     leaves = []
     for gate_inst in gates:
-        leaves += clock_leaves(gate_inst.findITerm("GCLK").getNet())
+        leaves += clock_leaves(output_net(gate_inst))
+    link = gate.startswith("u_link_clock_mux/")
     x, y = inst.getLocation()
     ranked = []
     for leaf in leaves:
-        if root_group(leaf) is None or len(sinks(leaf)) >= 8:
+        root = root_group(leaf)
+        if root is None or (root == "link") != link or len(sinks(leaf)) >= 8:
             continue
         members = [iterm.getInst().getLocation() for iterm in sinks(leaf)]
         leaf_x = sum(point[0] for point in members) / len(members)
@@ -477,8 +489,11 @@ for name in new_flops:
     distance, _, leaf = min(ranked)
     inst.findITerm("CLK").connect(leaf)
     touched.add(leaf.getName())
-    clock_report.append((name, plain(leaf.getName()), root_group(leaf), len(sinks(leaf)), distance / dbu))
-    step(f"{name}: clock {plain(leaf.getName())} (group {root_group(leaf)}, {len(sinks(leaf))} sinks, {distance / dbu:.1f} um)")
+    group = LINK_GROUP if link else root_group(leaf)
+    branch = "link" if link else "core"
+    clock_report.append((name, plain(leaf.getName()), group, branch, len(sinks(leaf)), distance / dbu))
+    step(f"{name}: clock {plain(leaf.getName())} (group {group}, {branch} branch, {len(sinks(leaf))} sinks, "
+         f"{distance / dbu:.1f} um)")
 
 # Read the release chains
 chains = []
@@ -490,10 +505,10 @@ for line in open(chains_in):
         chains[-1]["elements"].append(line.split())
 
 # Stitch each new register into the nearest chain of its group
-# It goes after a core-branch flop whose successor is also a core flop, so
-# no lockup latch or scan port is touched.
+# It goes between two flops of its own clock branch, so no lockup latch or
+# scan port is touched.
 step("stitch the new registers into their chains")
-for name, leaf_name, group, _, _ in clock_report:
+for name, leaf_name, group, branch, _, _ in clock_report:
     inst = instances[name]
     x, y = inst.getLocation()
     best = None
@@ -503,7 +518,7 @@ for name, leaf_name, group, _, _ in clock_report:
         elements = chain["elements"]
         for index in range(len(elements) - 1):
             here, after = elements[index], elements[index + 1]
-            if here[2] != "core" or after[2] != "core":
+            if here[2] != branch or after[2] != branch:
                 continue
             position = instances[here[0]].getLocation()
             distance = abs(position[0] - x) + abs(position[1] - y)
@@ -520,7 +535,7 @@ for name, leaf_name, group, _, _ in clock_report:
     after.findITerm("SCD").disconnect()
     after.findITerm("SCD").connect(flop_nets[name])
     touched.update({scan_net.getName(), flop_nets[name].getName()})
-    chain["elements"].insert(index + 1, [name, inst.getMaster().getName(), "core"])
+    chain["elements"].insert(index + 1, [name, inst.getMaster().getName(), branch])
     step(f"{name}: chain {chain['header'][1]} after {chain['elements'][index][0]}")
 
 with open(os.path.join(out_dir, "chains.txt"), "w") as out:
@@ -560,7 +575,7 @@ with open(os.path.join(out_dir, "splice.txt"), "w") as out:
     out.write(f"cells_swept {len(swept)}\n")
     out.write(f"release_nets_reused {len(reused)}\n")
     out.write(f"nets_touched {len(touched)}\n")
-    for name, leaf, group, count, distance in clock_report:
+    for name, leaf, group, branch, count, distance in clock_report:
         out.write(f"  clock {name} {leaf} group {group} sinks {count} distance_um {distance:.1f}\n")
 
 output = os.path.join(out_dir, "greylock_dbe.odb")

@@ -1,8 +1,9 @@
-# ECO 1 synthesis
+# ECO synthesis
 
 yosys -import
 source [file join [file dirname [info script]] .. flow lib.tcl]
-set stage "eco1 synth"
+set eco_level [expr {[info exists ::env(ECO_LEVEL)] ? $::env(ECO_LEVEL) : "eco1"}]
+set stage "$eco_level synth"
 set stage_start [clock milliseconds]
 
 # Map one set of RTL files as the release flow does, up to the flatten
@@ -79,6 +80,39 @@ set check_netlist $build_dir/synth/release.v
 file mkdir [file dirname $check_netlist]
 write_verilog -noattr -noexpr -nohex -nodec $check_netlist
 
+# Replace the changed modules of the loaded design with those of a saved mapping
+proc take_modules {mapping changed} {
+    set taken {}
+    foreach module [split [tee -q -s result.string select -list-mod *] "\n"] {
+        set module [string trim $module]
+        if {$module eq ""} continue
+        set base [lindex [split $module \$] 0]
+        if {$base ni $changed} continue
+        yosys delete $module
+        yosys design -copy-from $mapping -as $module $module
+        lappend taken $module
+    }
+    if {[llength $taken] < [llength $changed]} {
+        error "only [llength $taken] modules taken for [llength $changed] changed definitions: $taken"
+    }
+    step "[llength $taken] modules from the $mapping RTL: [join $taken {, }]"
+    hierarchy -check -top $::design
+}
+
+# Rebuild the earlier ECO's design on the release's, when this ECO follows one
+# Its flattened netlist must equal that ECO's own.
+if {[info exists ::env(ECO_BASE_RTL_FILES)]} {
+    step "map the earlier ECO's RTL"
+    design -reset
+    map_rtl $::env(ECO_BASE_RTL_FILES)
+    design -save earlier
+    design -load release
+    take_modules earlier $::env(ECO_BASE_CHANGED_MODULES)
+    design -save release
+    flatten_design
+    write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth/base.v
+}
+
 # Map the patched RTL
 step "map the patched RTL"
 design -reset
@@ -86,24 +120,8 @@ map_rtl $::env(ECO_RTL_FILES)
 design -save patched
 
 # Take the changed modules from the patched mapping
-step "take the changed modules"
 design -load release
-set changed $::env(ECO_CHANGED_MODULES)
-set taken {}
-foreach module [split [tee -q -s result.string select -list-mod *] "\n"] {
-    set module [string trim $module]
-    if {$module eq ""} continue
-    set base [lindex [split $module \$] 0]
-    if {$base ni $changed} continue
-    yosys delete $module
-    yosys design -copy-from patched -as $module $module
-    lappend taken $module
-}
-if {[llength $taken] < [llength $changed]} {
-    error "only [llength $taken] modules taken for [llength $changed] changed definitions: $taken"
-}
-step "[llength $taken] modules from the patched RTL: [join $taken {, }]"
-hierarchy -check -top $design
+take_modules patched $::env(ECO_CHANGED_MODULES)
 
 # Flatten, count and write
 step "flatten"

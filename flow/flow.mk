@@ -45,8 +45,8 @@ final: $(FINAL_GDS)
 # stage's output depends on it.
 define hash_inputs
 	@mkdir -p $(@D) $(LOG_DIR)
-	@{ sha256sum $(1); echo "$(2)"; echo "$(TOOLS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo "$(2)"; echo "$(TOOLS)"; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@D): inputs changed"; fi
 endef
 
 $(BUILD_DIR)/synth/inputs: FORCE

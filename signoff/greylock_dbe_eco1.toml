@@ -1,5 +1,5 @@
 # Greylock-DBE ECO 1 sign-off configuration
-include = ["signoff/greylock_dbe_eco1.limits.toml", "signoff/greylock_dbe_eco1_frozen.toml", "signoff/greylock_dbe_eco1_common.toml"]
+include = ["signoff/greylock_dbe_eco1.limits.toml", "signoff/greylock_dbe_eco1_frozen.toml", "signoff/greylock_dbe_eco1_common.toml", "signoff/greylock_dbe_eco_common.toml"]
 
 # The kit's main rules only, as at a release of a design over 10,000 cells.
 # The extra rules take two hours on this die on eight threads, their slowest

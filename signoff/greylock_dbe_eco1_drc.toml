@@ -7,7 +7,7 @@
 # two threads or fewer the extra rules run as one part on one thread, which
 # had not ended after 3 hours 35 minutes (run 29). A patience of 8 let that
 # part run on.
-include = ["signoff/greylock_dbe_eco1.limits.toml", "signoff/greylock_dbe_eco1_frozen.toml", "signoff/greylock_dbe_eco1_common.toml"]
+include = ["signoff/greylock_dbe_eco1.limits.toml", "signoff/greylock_dbe_eco1_frozen.toml", "signoff/greylock_dbe_eco1_common.toml", "signoff/greylock_dbe_eco_common.toml"]
 name = "greylock_dbe_eco1"
 patience = 8
 
