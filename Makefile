@@ -25,13 +25,15 @@ mutants:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 
-# Build release 1.0 to GDS, sign it off beside the ECO 1 stage, then sign
-# off ECO 1, and run the project's own checks on its database beside the
-# kit's extra DRC rules on its GDS
+# Build release 1.0 to GDS and sign it off beside the ECO 1 stage, then sign
+# off ECO 1 beside the ECO 2 stage, sign off ECO 2, and run the project's
+# own checks on both ECOs' databases beside the kit's extra DRC rules on
+# ECO 2's GDS
 signoff: final
 	$(MAKE) -j2 release-signoff eco1-final
-	$(MAKE) eco1-signoff
-	$(MAKE) eco1-closing-checks
+	$(MAKE) -j2 eco1-signoff eco2-final
+	$(MAKE) eco2-signoff
+	$(MAKE) eco2-closing-checks ECO_CHECKS="eco1-checks eco2-checks"
 
 release-signoff: final
 	signoff run $(SIGNOFF_CONFIG) --record -j 6

@@ -202,6 +202,17 @@ Case                          First access after the reset ends
 both together                 The block starts as from power-up.
 ============================  ================================================================
 
+From the assertion of either reset pin, ``cmd_ready`` and ``tlm_valid`` are low
+and no word moves in either direction. Both fall asynchronously, through the
+clears of the reset synchronizers and then of their own registers. At the
+slow corner they fall 7.4 ns after ``core_rst_n`` and 3.3 ns after
+``link_rst_n`` (2.7 ns and 1.2 ns at the fast corner), with 20 fF on each
+port. Because each reset is asynchronous to ``link_clk``, a ``link_clk`` edge
+that comes within that time of the fall can still see either output high and
+move one word. Treat such a word as one that moved before the reset. A command
+word taken then is discarded with the command FIFO's contents, and a telemetry
+word taken then belongs to the packet that the reset cuts.
+
 The reset outcomes for packets in flight are in the interface description
 (Greylock-DBE interface, section Resets). In shift and capture,
 ``test_mode`` bypasses the synchronizers and the tester drives both resets

@@ -136,7 +136,9 @@ Bits     Field     Meaning
 The first dump after START has dump number 0. The sequence number counts from 0
 after a core reset and takes the next value for every packet that is built,
 whether it is sent or dropped. An abort word takes no sequence number (its
-field is 0).
+field is 0). A packet cut by a reset ends with an abort word, and its
+``tlm_last`` never comes where the header's length ends (section Resets), so
+drop every packet whose ``tlm_last`` comes before or after that place.
 
 Band packet
 ~~~~~~~~~~~
@@ -271,12 +273,16 @@ Case                                                     Outcome
 command packet open when ``core_rst_n`` comes            the words that follow, through ``cmd_last``, are discarded
 command packet open when ``link_rst_n`` comes            the link side restarts with no packet open, so you must start a
                                                          new packet after a link reset
-telemetry packet partly sent when either reset comes     an abort word (0xF0000000) with ``tlm_last`` ends it
+telemetry packet partly sent when either reset comes     the abort word (0xF0000000) with ``tlm_last`` ends it, never where
+                                                         the header's length ends: in the place of the next word, or, when
+                                                         only the last word is left, after an abort word without
+                                                         ``tlm_last`` in that word's place
 ``core_rst_n`` alone, around a calibration dump          CALIBRATE is 0 and the rule for the dump after a calibration dump
                                                          is cleared, so the first dump after START writes back as usual
 ``link_rst_n`` alone, around a calibration dump          CALIBRATE and the rule for the dump after a calibration dump are
                                                          kept, and the dumps are ranked as set while their packets are
                                                          dropped
+from the assertion of either reset                       ``cmd_ready`` and ``tlm_valid`` are low, and no word moves
 first cycle after a reset ends                           ``cmd_ready`` and ``tlm_valid`` are low; a word offered there is
                                                          not taken
 after both resets end                                    ``cmd_ready`` rises once both crossings are empty; the first

@@ -17,7 +17,9 @@ also carries all configuration in.
 This document is the plan made exact. The ports, registers and packets that a
 user sees are tabulated in the interface description (Greylock-DBE interface,
 all sections). Release 1.1 adds calibration dumps as an ECO on release 1.0
-(section ECO 1: calibration dumps). The reference for the unscramble stage is
+(section ECO 1: calibration dumps), and release 1.2 mends the link side at a
+reset as a second ECO on release 1.1 (section ECO 2: the link side at a
+reset). The reference for the unscramble stage is
 "A 1.5GS/s 4096-Point Digital Spectrum Analyzer for Space-Borne
 Applications", section Architecture.
 
@@ -337,9 +339,16 @@ host sees them as missing sequence numbers.
 
 The link side frames packets from their header's length field. It keeps its
 framing state on ``link_clk``, so a core reset in the middle of a packet cannot
-leave the link without a ``tlm_last``: if the crossing is reset while a packet
-is partly sent, the link side ends it with one abort word (type 15, length 0)
-carrying ``tlm_last``.
+leave the link without a ``tlm_last``. If the crossing is reset while a packet
+is partly sent, the link side ends it with the abort word (type 15, length 0)
+carrying ``tlm_last``, placed so that ``tlm_last`` never comes where the
+header's length ends. The abort word takes the place of the packet's next word.
+When only the packet's last word is left, an abort word without ``tlm_last``
+takes its place and a second abort word with ``tlm_last`` follows. The link
+side flags, at each word taken, whether a packet is open and whether its next
+word is its last. It keeps two copies of these flags, each cleared by one of
+the two resets, so that after a reset of one domain alone the other copy calls
+for the abort.
 
 Clocks, resets and modes
 ------------------------
@@ -415,8 +424,12 @@ resets both halves of both crossings:
   whole, and a packet partly sent is ended by an abort word. When both domains
   are reset together, the block starts as from power-up and a packet partly
   sent is cut without an abort word.
-* ``cmd_ready`` and ``tlm_valid`` stay low until both domains are out of reset
-  and both crossings are empty.
+* ``cmd_ready`` and ``tlm_valid`` fall when either reset is asserted, and stay
+  low until both domains are out of reset and both crossings are empty, so no
+  word moves in either direction in that time. Their registers take the link
+  side's copy of the core reset, which is asserted asynchronously and released
+  no earlier than the crossing reset's request arrives, and the request then
+  holds them low.
 
 Memories
 --------
@@ -885,3 +898,37 @@ with their reason. Its own targets on cells added, removed and moved and on
 nets rerouted are set from a trial splice. ``make signoff`` signs off release
 1.0, applies ECO 1 and signs it off, runs the project's own checks on ECO 1's
 database, and builds the hand-off views from it.
+
+ECO 2: the link side at a reset
+-------------------------------
+
+Release 1.2 changes two things at the east link, which sections Telemetry
+and Resets describe. ``cmd_ready`` and ``tlm_valid`` fall as soon as
+``core_rst_n`` is asserted, where release 1.1 left them high for up to four
+``link_clk`` edges, took command words that were then lost, and offered
+telemetry words while the core was in reset. A telemetry packet cut with one
+word left ends with two abort words, where release 1.1 put one abort word
+with ``tlm_last`` in that word's place, so that the cut packet read as whole.
+Release 1.0 has both faults too.
+
+===================================================  ======================  ============================================
+Register                                             Clock                   Change
+===================================================  ======================  ============================================
+``u_link_bridge/u_command_fifo`` ``cmd_ready``       ``link_clk``            also reset by the link side's copy of the
+                                                                             core reset
+``u_link_bridge/u_telemetry_link`` ``tlm_valid``     ``link_clk``            the same, and cleared through
+                                                                             ``link_block`` rather than ``link_clear``
+``u_link_bridge/u_telemetry_link``                   ``link_clk``            new: the packet's next word is its last,
+``one_left_since_link_reset``                                                cleared by the link reset
+``u_link_bridge/u_telemetry_link``                   ``link_clk``            new: the same, cleared by the core reset
+``one_left_since_core_reset``
+===================================================  ======================  ============================================
+
+The patches are in ``eco/eco2/``, and make applies them to a copy of ECO 1's
+patched sources. The ECO 2 stage takes the steps of the ECO 1 stage (section
+ECO 1, Build) on ECO 1's final database, with ECO 1's mapping kept for every
+module that ECO 2 leaves alone. The two new registers are on the link clock,
+so each hangs on the nearest leaf of the link branch below the link clock
+multiplexer and joins a chain of group 3 between two link flops. ECO 2 is
+signed off as its own level, ``greylock_dbe_eco2``, with the block's limits
+unchanged and a ``[frozen]`` table against ECO 1's final database.

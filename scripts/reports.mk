@@ -11,7 +11,7 @@ REPORT_FINAL = $(REPORT_FINAL_DIR)/$(REPORT_DESIGN)
 REPORT_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 REPORT_ENV = BLOCK=$(REPORT_DESIGN) BUILD_DIR=$(dir $(abspath $(REPORT_DIR)))
 
-.PHONY: layout-picture shift-hold-groups shift-hold-selftest tie-report
+.PHONY: layout-picture shift-hold-groups shift-hold-selftest tie-report reset-to-ports
 
 layout-picture:
 	@mkdir -p $(REPORT_DIR)
@@ -52,3 +52,15 @@ shift-hold-selftest:
 	    echo "selftest: shift hold passed with group 2 false-pathed"; failed=1; \
 	else echo "selftest: failed as it must: $$(grep SHIFT $(SELFTEST_DIR)/group2.log | tail -n 1)"; fi; \
 	if [ $$failed -eq 0 ]; then echo "SHIFT HOLD SELFTEST PASS"; else echo "SHIFT HOLD SELFTEST FAIL"; exit 1; fi
+
+# Delay from each reset pin's fall to the fall of cmd_ready and tlm_valid, at
+# both corners, for the integration notes
+reset-to-ports:
+	@mkdir -p $(REPORT_DIR)
+	for corner in slow fast; do \
+	    spef=$$([ $$corner = slow ] && echo max || echo min); \
+	    $(REPORT_ENV) CORNER=$$corner DATABASE=$(REPORT_FINAL).odb SPEF=$(REPORT_FINAL).$$spef.spef \
+	        REPORT=$(REPORT_DIR)/reset_to_ports.$$corner.txt \
+	        $(REPORT_OPENROAD) -log $(REPORT_DIR)/reset_to_ports.$$corner.log scripts/reset_to_ports.tcl || exit 1; \
+	done
+	cat $(REPORT_DIR)/reset_to_ports.slow.txt $(REPORT_DIR)/reset_to_ports.fast.txt
