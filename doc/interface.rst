@@ -42,6 +42,7 @@ The ADC port is sampled on the rising edge of ``core_clk``. While the block is
 stopped, ADC samples are ignored. During a run the ADC must present a sample on
 every cycle; see Gaps below. The link ports are sampled and driven on the
 rising edge of ``link_clk``. A word moves when valid and ready are both high.
+A command word that has not been taken may be withdrawn or changed.
 Once ``tlm_valid`` is high it stays high, with the same word, until the word is
 taken, except at a reset. ``test_mode`` and ``scan_en`` are held low in
 functional operation.
@@ -70,8 +71,9 @@ A packet with another opcode, with the wrong number of words, or writing a
 register that does not exist or a value out of range, has no effect and is
 counted in ``bad_commands``. Table words are written as they arrive, so a
 table packet of the wrong length leaves the words that came written (at most
-256) and is counted as bad. A malformed packet counts as bad even while the
-block is running. Register values are checked over the whole data word.
+256) and is counted as bad. A malformed packet counts as bad, and not as
+refused, even while the block is running. Register values are checked over the
+whole data word.
 
 Registers
 ---------
@@ -99,8 +101,8 @@ Setting        Value that a dump uses
 CONTROL bit 1  the value held in the core cycle after the rising edge that samples the first
                ADC sample of the integration's last frame
 THRESHOLD      the value held in the ranking's dump start, the cycle in which the dump's
-               first sum (pol-bin 0) reaches the ranking, about 280 core cycles after the
-               dump's last ADC sample
+               first sum (pol-bin 0) reaches the ranking, 288 core cycles after the dump's
+               last ADC sample with a sample on every cycle
 CONTROL bit 0  the value held in the cycle in which the telemetry builder receives the dump's
                first ranked pol-bin (pol-bin 0), 10 or 11 core cycles after the ranking's
                dump start
@@ -164,7 +166,8 @@ Status packet
 ====  ==========================================================================================
 Word  Content
 ====  ==========================================================================================
-1     bit 0 running, bit 1 draining, bit 2 history full, bits 11:8 fill count, bits 23:16 ``D``
+1     bit 0 running, bit 1 draining, bit 2 history full, bits 11:8 fill count (0 to ``D``,
+      held at ``D`` while the history is full), bits 23:16 ``D``
 2     INTEGRATION_FRAMES
 3     THRESHOLD
 4     CONTROL, bit 0 spectrum at every dump and bit 1 CALIBRATE, as last written
@@ -174,8 +177,8 @@ Word  Content
 8     bits 15:0 ``refused_commands``, bits 31:16 ``bad_commands``
 ====  ==========================================================================================
 
-Counters saturate, and a core reset clears them. "Running" is high from START
-until a STOP completes.
+Bits that the table does not list read 0. Counters saturate, and a core reset
+clears them. "Running" is high from START until a STOP completes.
 
 Latency and rate
 ----------------
@@ -186,6 +189,13 @@ With a sample on every core cycle, the band packet's header reaches
 every 1,024 core cycles, and their band and spectrum packets use 45% of the
 link.
 
+When no earlier command waits, a command acts at the fifth rising edge of
+``core_clk`` after the ``link_clk`` edge that takes its last word, which is 4
+to 5 core cycles (30 to 37.5 ns) later as the phase of the two clocks falls.
+From that edge a written register holds its new value, and STOP is taken in
+the cycle that the edge begins. START shows as running one cycle later. A core
+edge within a flop's setup time after the link edge does not count.
+
 Calibration sequence
 --------------------
 
@@ -193,11 +203,11 @@ The instrument views its calibration sources (the warm load and the noise
 diode) for whole integrations between scene integrations. You switch to a
 source at an integration boundary and write ``CONTROL`` with bit 1 set there,
 keeping bit 0 as you want it. When you return to the scene, at a later
-boundary, you write it with bit 1 clear. Each write must reach the block
-before the last frame of its integration begins, ``(INTEGRATION_FRAMES - 1) *
-256`` core cycles after the boundary (768 at 4 frames), because that is when
-the integration takes CALIBRATE. Several calibration integrations in a row each
-give a calibration dump.
+boundary, you write it with bit 1 clear. Each write must act (section Latency
+and rate) before the last frame of its integration begins,
+``(INTEGRATION_FRAMES - 1) * 256`` core cycles after the boundary (768 at 4
+frames), because that is when the integration takes CALIBRATE. Several
+calibration integrations in a row each give a calibration dump.
 
 The band packet of a calibration dump has a zero flag mask, and its band sums
 and clean-bin counts take every bin with a nonzero weight. Its spectrum
@@ -248,7 +258,7 @@ drain that cuts an integration's last frame              no dump follows, and th
 REQUEST_SPECTRUM twice before a dump                     one spectrum packet
 REQUEST_SPECTRUM when the spectrum packet does not fit   the packet is dropped and counted, and the request is used up
 REQUEST_STATUS while a dump's packets are being built    the status packet follows that dump's packets
-more than seven REQUEST_STATUS waiting                   the later requests merge into one status packet
+REQUEST_STATUS while seven wait                          no status packet of its own
 band packet does not fit                                 dropped and counted; its spectrum packet is dropped too
 status packet does not fit                               dropped and counted
 ADC sample during a drain                                discarded, counted in ``discarded_samples``
@@ -288,6 +298,9 @@ first cycle after a reset ends                           ``cmd_ready`` and ``tlm
 after both resets end                                    ``cmd_ready`` rises once both crossings are empty; the first
                                                          packet taken is executed normally
 =======================================================  ===================================================================
+
+Words and commands discarded at a reset are not counted. Resets that overlap
+in time count as both together (Greylock-DBE specification, section Resets).
 
 Gaps
 ~~~~

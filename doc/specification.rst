@@ -273,15 +273,17 @@ ADC samples that arrive during a drain are discarded and counted
 (``discarded_samples``). The drain ends at a frame boundary once no dump is in
 flight. It then takes at most 1,024 steps.
 
-The drain takes effect in the cycle that starts it. The sample present in that
-cycle, and in the cycle in which the drain ends, is discarded and counted. The
-rest of a frame that the drain cuts carries tag 0, and every unit takes a
-frame's tag from its last step, so a last frame that is cut is dropped and no
-dump follows it. An integration is counted in ``partial_integrations`` when
-the drain starts, and only if at least one of its frames had begun. A dump is
-in flight from the last step of its last frame until its packets are written
-or dropped. A drain that starts at a frame boundary with no dump in flight ends
-at once, with no zero steps.
+A drain starts in the cycle in which STOP is taken, or in the 64th cycle of a
+gap. That cycle takes no step, and the zero steps begin in the next cycle. The
+sample present in each cycle from the one that starts the drain through the
+one in which it ends is discarded and counted. The rest of a frame that the
+drain cuts carries tag 0, and every unit takes a frame's tag from its last
+step, so a last frame that is cut is dropped and no dump follows it. An
+integration is counted in ``partial_integrations`` when the drain starts, and
+only if at least one of its frames had begun. A dump is in flight from the
+last step of its last frame until its packets are written or dropped. A drain
+that starts at a frame boundary with no dump in flight ends in the next cycle,
+with no zero steps.
 
 After a drain caused by a gap, the block is still running, and a new run
 starts at the next valid sample (frame position 0, three fill frames). The
@@ -303,8 +305,8 @@ word per core cycle. A packet with an unknown opcode, or shorter or longer
 than its opcode requires, is discarded whole through its ``cmd_last`` word and
 counted in ``bad_commands``. A table write or an ``INTEGRATION_FRAMES`` write
 during acquisition is discarded whole and counted in ``refused_commands``.
-A malformed packet counts as bad even while running, so an out-of-range
-``INTEGRATION_FRAMES`` value is bad before it is refused.
+A malformed packet counts as bad, and not as refused, even while the block is
+running, so an out-of-range ``INTEGRATION_FRAMES`` value is bad at any time.
 
 Table words are written as they arrive and are not buffered, because holding
 257 words to check the length first would cost more than the table itself. A
@@ -318,21 +320,23 @@ Telemetry
 ---------
 
 The telemetry builder reserves room in the 256-word readout buffer for a whole
-packet before it writes the first word. At each dump it reserves the band
-packet (45 words) first and the spectrum packet (129 words) second, so the band
-packet has the first claim. A packet that does not fit is dropped whole and
-counted in ``dropped_packets``. Every packet, sent or dropped, takes the next
-8-bit sequence number, so the host can see which packets are missing. The
-packets of a dump are published to the link together, after the band packet's
-last word is written. The spectrum packet carries the code of every pol-bin's
-own sum for that dump, flagged bins included.
+packet before it writes the first word. At each dump, in the cycle in which the
+dump takes CONTROL bit 0, it reserves the band packet (45 words) first and the
+spectrum packet (129 words) second, so the band packet has the first claim. A
+packet that does not fit is dropped whole and counted in ``dropped_packets``.
+Every packet, sent or dropped, takes the next 8-bit sequence number, so the
+host can see which packets are missing. The packets of a dump are published to
+the link together, after the band packet's last word is written. The spectrum
+packet carries the code of every pol-bin's own sum for that dump, flagged bins
+included.
 
 A status packet is built when its command is executed, unless a dump's packets
 are reserved and not yet published; it then follows them. Its words are
-sampled as they are written. Up to seven status requests wait in turn, and
-more merge into one.
+sampled as they are written. Up to seven status requests wait in turn, and the
+interface description gives the outcome of more (section Where requests meet).
 
-While a crossing is in reset, every packet is dropped and counted. Packets
+While a crossing is in reset, every packet is dropped and counted. So are
+packets that were reserved and not yet published when the reset comes. Packets
 that were already published but not yet sent when a reset comes are lost
 without a count, since the core cannot tell how many the link had taken. The
 host sees them as missing sequence numbers.
@@ -423,7 +427,8 @@ resets both halves of both crossings:
   open when a core reset came. Telemetry packets that were not sent are lost
   whole, and a packet partly sent is ended by an abort word. When both domains
   are reset together, the block starts as from power-up and a packet partly
-  sent is cut without an abort word.
+  sent is cut without an abort word. Resets that overlap in time count as
+  both together.
 * ``cmd_ready`` and ``tlm_valid`` fall when either reset is asserted, and stay
   low until both domains are out of reset and both crossings are empty, so no
   word moves in either direction in that time. Their registers take the link
@@ -829,8 +834,8 @@ CALIBRATE belongs to an integration. The acquisition control takes it into
 integration's last frame (frame position 0), so a value written in that same
 cycle is not seen. The ranking copies ``integration_calibrate`` at the dump
 start. The next integration's last frame begins at least 1,024 steps later,
-and the dump start comes about 280 cycles after the dump's last sample, so
-one register carries the value across. Sampled at the dump start instead,
+long after the dump start (Greylock-DBE interface, section Registers), so one
+register carries the value across. Sampled at the dump start instead,
 CALIBRATE written at the switch to a source would fall on the previous dump.
 
 ================================================  =======================  ===========================================
