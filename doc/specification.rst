@@ -422,13 +422,14 @@ resets both halves of both crossings:
   at their reset values. The tables in the SRAMs keep their contents.
 * A link reset alone leaves acquisition running. Dumps continue, and their
   packets are dropped and counted while the link cannot take them.
-* In either case the command in progress is discarded, and the link side
-  discards further command words through the next ``cmd_last`` if a packet was
-  open when a core reset came. Telemetry packets that were not sent are lost
-  whole, and a packet partly sent is ended by an abort word. When both domains
-  are reset together, the block starts as from power-up and a packet partly
-  sent is cut without an abort word. Resets that overlap in time count as
-  both together.
+* In either case the command in progress and the words waiting in the
+  command FIFO are discarded, and the link side discards further command
+  words through the next ``cmd_last`` if a packet was open when a core reset
+  came. Telemetry packets that were not sent are lost whole, and a packet
+  partly sent is ended by abort words as section Telemetry describes. When
+  both domains are reset together, the block starts as from power-up and a
+  packet partly sent is cut without an abort word. Resets that overlap in
+  time count as both together.
 * ``cmd_ready`` and ``tlm_valid`` fall when either reset is asserted, and stay
   low until both domains are out of reset and both crossings are empty, so no
   word moves in either direction in that time. Their registers take the link
