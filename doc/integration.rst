@@ -427,16 +427,15 @@ Open items
 ~~~~~~~~~~
 
 Release 1.0 is signed off: run 19 gives SIGNOFF PASS on run 18's layout,
-and run 26 again on a rebuild. Release 1.1 (ECO 1) is signed off by run 28
-on run 27's layout, with setup +0.146 ns and hold +0.027 ns over every mode
-and corner. Runs 32 and 34 each rebuilt both levels from a clean checkout
-and gave both verdicts and every figure again; run 34, release 1.1's
-release run, is one ``make signoff`` to its last step, the kit's extra DRC
-rules on ECO 1's GDS included. The kit's extra DRC rules, which the sign-off runs leave out
-as at a release, give no marker on either level's GDS (862 rules, main
-and extra, on eight threads: release 1.1 in run 31, two hours; release 1.0
-in run 35, 2 hours 27 minutes); ``make eco1-drc-extra`` and ``make
-release-drc-extra`` run them on each level's GDS. Release 1.0's sign-off found no short, open or LVS mismatch, with the kit's SRAM macros taken as
+and runs 26 and 37 again on rebuilds. Release 1.1 (ECO 1) is signed off by
+run 28 on run 27's layout and by run 37 on run 36's, and release 1.2
+(ECO 2) by run 37 on run 36's layout, with setup +0.143 ns and hold
++0.027 ns over every mode and corner. Run 34 is the last ``make signoff``
+from a clean checkout (release 1.1). The kit's extra DRC rules, which the
+sign-off runs leave out as at a release, give no marker on the GDS of
+release 1.0 (run 35) and release 1.1 (runs 31 and 34); on release 1.2 they
+run in run 38 (``make eco2-drc-extra``; ``make eco1-drc-extra`` and ``make
+release-drc-extra`` run them on the other levels). Release 1.0's sign-off found no short, open or LVS mismatch, with the kit's SRAM macros taken as
 black boxes, and met every setup, hold, recovery and removal check in all
 modes at all three corners; the worst hold is +0.010 ns (func, fast
 corner, ``scan_in[12]`` into ``u_band/band_sums[531]``). What stays open is

@@ -408,3 +408,36 @@ hold slack over every mode and corner.
      -
      -
      - `run31_extra_drc.rst`
+   * - 36
+     - d1eb1b8 to 23a2a40, empty build folder
+     - the three levels rebuilt (release 1.0 and 1.1 byte-equal to run 34), and the ECO 2 stage to GDS on ECO 1 (release 1.2): proof before routing on 21,141 points, 39 minutes
+     - +0.143
+     - 0.00
+     - +0.038
+     - 0
+     - see run 37
+     - 54,054
+     - 56.2%
+     - `run36_eco2_stage.rst`
+   * - 37
+     - 573d8f5 and 23a2a40, on run 36's layouts
+     - sign-off of all three levels: SIGNOFF PASS for greylock_dbe, greylock_dbe_eco1 and greylock_dbe_eco2
+     - +0.143
+     - 0.00
+     - +0.027
+     - 0
+     - no marker
+     - 54,054
+     - 56.2%
+     - `run37_three_level_signoff.rst`
+   * - 38
+     - 23a2a40, on run 36's layouts
+     - project checks, views and self-tests on ECO 1 and ECO 2: every step passed; the kit's extra DRC rules on ECO 2's GDS
+     -
+     -
+     -
+     -
+     - see its record
+     -
+     -
+     - `run38_eco_checks.rst`
