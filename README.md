@@ -8,7 +8,7 @@ accumulates bin powers over 4 to 8,192 frames, flags bins that stand above the
 median of their history, and returns weighted band powers, flag masks and the
 spectrum over a 32-bit valid/ready link that also carries its configuration.
 
-![Routed block of release 1.2, run 36: macros tan, cell rows grey, TopMetal1 straps (VDD red, VSS blue) with Metal5 macro straps, signal pins green, supply taps black](runs/layout.png)
+![Routed block of release 1.2 (run 36's layout, pictured in run 38): macros tan, cell rows grey, TopMetal1 straps (VDD red, VSS blue) with Metal5 macro straps, signal pins green, supply taps black](runs/layout.png)
 
 **Release 1.2 is release 1.1 with ECO 2, which mends the link side at a
 reset (specification, section ECO 2: the link side at a reset), built as an
@@ -35,7 +35,8 @@ becomes dead, places the new cells in free sites with every other cell
 locked, proves the result equivalent to the resynthesized netlist before
 routing, then repairs with every lower-level cell kept at its place,
 routes, repairs antennas, fills, extracts and streams. ECO 2's stage took
-39 minutes in run 36.
+39 minutes in run 36. ECO 2 builds on ECO 1, so every ECO script and patch
+stays in the build.
 
 The testbench now also drives `dropped_packets` into saturation (the last
 phase of backpressure, at every level), so coverage no longer excludes it,
