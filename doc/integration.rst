@@ -433,9 +433,10 @@ run 28 on run 27's layout and by run 37 on run 36's, and release 1.2
 +0.027 ns over every mode and corner. Run 34 is the last ``make signoff``
 from a clean checkout (release 1.1). The kit's extra DRC rules, which the
 sign-off runs leave out as at a release, give no marker on the GDS of
-release 1.0 (run 35) and release 1.1 (runs 31 and 34); on release 1.2 they
-run in run 38 (``make eco2-drc-extra``; ``make eco1-drc-extra`` and ``make
-release-drc-extra`` run them on the other levels). Release 1.0's sign-off found no short, open or LVS mismatch, with the kit's SRAM macros taken as
+release 1.0 (run 35), release 1.1 (runs 31 and 34) and release 1.2 (run 38,
+862 rules, 2 hours 30 minutes on eight threads); ``make eco2-drc-extra``,
+``make eco1-drc-extra`` and ``make release-drc-extra`` run them on each
+level's GDS. Release 1.0's sign-off found no short, open or LVS mismatch, with the kit's SRAM macros taken as
 black boxes, and met every setup, hold, recovery and removal check in all
 modes at all three corners; the worst hold is +0.010 ns (func, fast
 corner, ``scan_in[12]`` into ``u_band/band_sums[531]``). What stays open is

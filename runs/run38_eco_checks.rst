@@ -7,10 +7,19 @@ the supply-current check reads):
 =============================================  ===========  =====================================
 Step                                           Ran          Result
 =============================================  ===========  =====================================
-``make eco2-drc-extra`` (eight threads)        from 00:53   not ended at this record's commit
+``make eco2-drc-extra`` (eight threads)        00:53-03:22  drc PASS, 862 rules, no marker
 ``make eco1-checks`` (commit 573d8f5)          01:02-01:44  every step passed
 ``make eco2-checks`` (commit 23a2a40)          01:19-02:01  every step passed
 =============================================  ===========  =====================================
+
+The extra rules (``signoff/greylock_dbe_eco2_drc.toml --only drc -j 8``)
+ran 8,978 s beside the checks, in six parts four at a time with the main
+rules in parts; the latch-up part (LU.c and LU.c1, 0 errors each) ran on
+one thread from 01:00 to 03:22, the other parts ended by 02:35. The verdict
+line is ``SIGNOFF PARTIAL greylock_dbe_eco2 (not signed off): 1 passed``,
+as for any ``--only`` run, with ``PASS drc 3 of 3 items passed``; its notes
+say that the kit's SRAM macros are black boxes and that density was not
+checked.
 
 Both checks runs used commit 23a2a40's scripts; ``eco1-checks`` started
 before ECO 2's files were committed, and no script that it runs differs

@@ -432,12 +432,12 @@ hold slack over every mode and corner.
      - `run37_three_level_signoff.rst`
    * - 38
      - 23a2a40, on run 36's layouts
-     - project checks, views and self-tests on ECO 1 and ECO 2: every step passed; the kit's extra DRC rules on ECO 2's GDS
+     - project checks, views and self-tests on ECO 1 and ECO 2: every step passed; the kit's extra DRC rules on ECO 2's GDS: drc PASS, 862 rules, in 2 h 30 min
      -
      -
      -
      -
-     - see its record
+     - no marker, extra rules included
      -
      -
      - `run38_eco_checks.rst`

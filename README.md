@@ -17,8 +17,9 @@ empty build folder, release 1.0 and 1.1 byte-equal to run 34, and run 37
 signs each off again: `SIGNOFF PASS greylock_dbe: 30 passed`, `SIGNOFF
 PASS greylock_dbe_eco1: 31 passed` and `SIGNOFF PASS greylock_dbe_eco2: 31
 passed` (not applicable: rebuilt, levels, record, and frozen at release
-1.0). Run 38 runs every project check, view read-back and self-test on
-both ECO levels and the kit's extra DRC rules on ECO 2's GDS.** No single
+1.0). Run 38 passes every project check, view read-back and self-test on
+both ECO levels, and the kit's extra DRC rules give no marker on ECO 2's
+GDS.** No single
 `make signoff` from a clean checkout has run at release 1.2's commit; run
 34 (commit b1dfe16) is the last for release 1.1.
 
@@ -74,7 +75,7 @@ figures below come from runs 36 to 38 unless a row names another run.
 | antenna | no net over the ratio | none | none | none | run 37 | met |
 | routing and LVS | no short or open; LVS clean | clean (macros as black boxes) | clean | clean | run 37 | met |
 | DRC, the kit's main rules | clean | no marker (590 rules) | no marker | no marker | run 37 | met |
-| DRC, the kit's extra rules | clean | running in run 38 (eight threads, from 00:53), not ended at this commit | no marker (862 rules with the main ones) | no marker | run 38; runs 31 and 34; run 35 | met for 1.0 and 1.1; open for 1.2 |
+| DRC, the kit's extra rules | clean | no marker (862 rules with the main ones); drc PASS in 2 h 30 min on eight threads | no marker; drc PASS in 2 h 0 min (run 31) | no marker; drc PASS in 2 h 27 min | runs 38, 31 and 34, 35 | met |
 | electrical limits | slew, capacitance, fanout | no miss at any corner | no miss | no miss | run 37 | met |
 
 Figures from runs are recorded in `runs/runs.rst`, with a record of each run
@@ -102,8 +103,9 @@ and grid current density, the macro supply connections, shift hold by
 group, the tie report, the views with their read-back, the pin order
 against release 1.0's, and the self-tests of the target scripts, the ECO
 proof, the pin-order comparison, the frozen table's writer and the repair
-stage's stop on a moved cell). Release 1.0's own project checks were not
-run again; its column gives runs 18 and 26.
+stage's stop on a moved cell); and the kit's extra DRC rules on ECO 2's GDS
+with no marker. Release 1.0's own project checks were not run again; its
+column gives runs 18 and 26.
 
 Open:
 
