@@ -902,8 +902,9 @@ order, outline, placement and clock tree to release 1.0's final database,
 and lists the cells that the splice adds and sweeps and the new clock sinks
 with their reason. Its own targets on cells added, removed and moved and on
 nets rerouted are set from a trial splice. ``make signoff`` signs off release
-1.0, applies ECO 1 and signs it off, runs the project's own checks on ECO 1's
-database, and builds the hand-off views from it.
+1.0, applies ECO 1 and then ECO 2 and signs each off, runs the project's own
+checks on both ECO levels' databases, and builds the hand-off views from
+them.
 
 ECO 2: the link side at a reset
 -------------------------------
