@@ -26,14 +26,13 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 
 # Build release 1.0 to GDS and sign it off beside the ECO 1 stage, then sign
-# off ECO 1 beside the ECO 2 stage, sign off ECO 2, and run the project's
-# own checks on both ECOs' databases beside the kit's extra DRC rules on
-# ECO 2's GDS
+# off ECO 1 beside the ECO 2 stage. The kit's extra DRC rules on ECO 2's GDS
+# take longest, so they start with ECO 2's sign-off run, which the project's
+# checks on both ECOs' databases follow.
 signoff: final
 	$(MAKE) -j2 release-signoff eco1-final
 	$(MAKE) -j2 eco1-signoff eco2-final
-	$(MAKE) eco2-signoff
-	$(MAKE) eco2-closing-checks ECO_CHECKS="eco1-checks eco2-checks"
+	$(MAKE) eco2-closing-checks ECO_CHECKS="eco2-signoff eco1-checks eco2-checks"
 
 release-signoff: final
 	signoff run $(SIGNOFF_CONFIG) --record -j 6

@@ -285,7 +285,7 @@ command packet open when ``link_rst_n`` comes            the link side restarts 
                                                          new packet after a link reset
 telemetry packet partly sent when either reset comes     the abort word (0xF0000000) with ``tlm_last`` ends it, never where
                                                          the header's length ends: in the place of the next word, or, when
-                                                         only the last word is left, after an abort word without
+                                                         only the last word is left, directly after an abort word without
                                                          ``tlm_last`` in that word's place
 ``core_rst_n`` alone, around a calibration dump          CALIBRATE is 0 and the rule for the dump after a calibration dump
                                                          is cleared, so the first dump after START writes back as usual
@@ -299,8 +299,11 @@ after both resets end                                    ``cmd_ready`` rises onc
                                                          packet taken is executed normally
 =======================================================  ===================================================================
 
-Words and commands discarded at a reset are not counted. Resets that overlap
-in time count as both together (Greylock-DBE specification, section Resets).
+Words and commands discarded at a reset are not counted. When both domains
+are reset together, the block starts as from power-up and a telemetry packet
+partly sent ends without an abort word. Resets that overlap in time count as
+both together, and so does a reset of the other domain that comes before the
+abort words have been taken (Greylock-DBE specification, section Resets).
 
 Gaps
 ~~~~

@@ -348,11 +348,11 @@ is partly sent, the link side ends it with the abort word (type 15, length 0)
 carrying ``tlm_last``, placed so that ``tlm_last`` never comes where the
 header's length ends. The abort word takes the place of the packet's next word.
 When only the packet's last word is left, an abort word without ``tlm_last``
-takes its place and a second abort word with ``tlm_last`` follows. The link
-side flags, at each word taken, whether a packet is open and whether its next
-word is its last. It keeps two copies of these flags, each cleared by one of
-the two resets, so that after a reset of one domain alone the other copy calls
-for the abort.
+takes its place and a second abort word with ``tlm_last`` follows directly,
+before any word of another packet. The link side flags, at each word taken,
+whether a packet is open and whether its next word is its last. It keeps two
+copies of these flags, each cleared by one of the two resets, so that after a
+reset of one domain alone the other copy calls for the abort.
 
 Clocks, resets and modes
 ------------------------
@@ -429,7 +429,8 @@ resets both halves of both crossings:
   partly sent is ended by abort words as section Telemetry describes. When
   both domains are reset together, the block starts as from power-up and a
   packet partly sent is cut without an abort word. Resets that overlap in
-  time count as both together.
+  time count as both together, and so does a reset of the second domain
+  that comes before the abort words called for by the first have been taken.
 * ``cmd_ready`` and ``tlm_valid`` fall when either reset is asserted, and stay
   low until both domains are out of reset and both crossings are empty, so no
   word moves in either direction in that time. Their registers take the link
@@ -909,14 +910,15 @@ them.
 ECO 2: the link side at a reset
 -------------------------------
 
-Release 1.2 changes two things at the east link, which sections Telemetry
-and Resets describe. ``cmd_ready`` and ``tlm_valid`` fall as soon as
-``core_rst_n`` is asserted, where release 1.1 left them high for up to four
-``link_clk`` edges, took command words that were then lost, and offered
-telemetry words while the core was in reset. A telemetry packet cut with one
-word left ends with two abort words, where release 1.1 put one abort word
-with ``tlm_last`` in that word's place, so that the cut packet read as whole.
-Release 1.0 has both faults too.
+ECO 2 sets the behaviour of the east link at a reset, which sections
+Telemetry and Resets describe. ``cmd_ready`` and ``tlm_valid`` fall as soon
+as either reset is asserted, so no word moves while the core is in reset. A
+telemetry packet cut with one word left ends with two abort words in a row.
+While the first of them is offered, the framer reads no published word, so
+the second is the next word loaded whatever ``tlm_ready`` does and whatever
+the core publishes meanwhile. The framer knows the first abort word by the
+flags: a word without ``tlm_last`` is offered while they say that the next
+word is the packet's last, which happens for no other word.
 
 ===================================================  ======================  ============================================
 Register                                             Clock                   Change
@@ -929,6 +931,8 @@ Register                                             Clock                   Cha
 ``one_left_since_link_reset``                                                cleared by the link reset
 ``u_link_bridge/u_telemetry_link``                   ``link_clk``            new: the same, cleared by the core reset
 ``one_left_since_core_reset``
+``u_link_bridge/u_telemetry_link`` ``read_pointer``  ``link_clk``            holds while the first abort word is offered
+and ``in_flight``
 ===================================================  ======================  ============================================
 
 The patches are in ``eco/eco2/``, and make applies them to a copy of ECO 1's

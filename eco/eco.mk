@@ -165,6 +165,26 @@ eco-xcheck: eco-sources
 	vvp -n $(ECO_BUILD)/xcheck/xcheck.vvp | tee $(ECO_BUILD)/xcheck/run.log | grep XCHECK
 	@grep -q "^XCHECK PASS" $(ECO_BUILD)/xcheck/run.log
 
+# Proof that the second abort word directly follows the first (ECO 2), and
+# its run on a copy without the read hold, which must fail on a counterexample
+ECO_LINK_ABORT := $(ECO_BUILD)/link_abort
+
+.PHONY: eco-link-abort eco-link-abort-selftest
+
+eco-link-abort: eco-sources
+	tests/formal/link_abort.sh $(ECO_SRC)/rtl $(ECO_LINK_ABORT)/proof
+
+eco-link-abort-selftest: eco-sources
+	rm -rf $(ECO_LINK_ABORT)/fault
+	mkdir -p $(ECO_LINK_ABORT)/fault
+	cp -r $(ECO_SRC)/rtl $(ECO_LINK_ABORT)/fault/
+	patch --quiet -p1 -d $(ECO_LINK_ABORT)/fault < tests/faults/abort_read.patch
+	tests/formal/link_abort.sh $(ECO_LINK_ABORT)/fault/rtl $(ECO_LINK_ABORT)/fault/work \
+	    > $(ECO_LINK_ABORT)/fault/run.log 2>&1; tail -n 1 $(ECO_LINK_ABORT)/fault/run.log
+	@grep -q "^LINK ABORT PROOF FAIL: prove FAIL, trace" $(ECO_LINK_ABORT)/fault/run.log \
+	    || { echo "$(ECO_LEVEL): the proof did not fail on a counterexample without the read hold"; exit 1; }
+	@echo "$(ECO_LEVEL): the proof fails without the read hold, as it must"
+
 # Shift flush through the level's chains on its final netlist
 eco-scan-shift: $(ECO_FINAL_ODB)
 	python3 tests/scan/run_shift.py --odb $(ECO_FINAL_ODB) --chains $(ECO_CHAINS)
@@ -226,6 +246,7 @@ eco-checks: $(ECO_FINAL_ODB)
 	$(MAKE) eco-scan-shift
 	$(MAKE) check-hold HOLD_DATABASE=$(ECO_FINAL_ODB)
 	$(MAKE) eco-xcheck
+	$(if $(filter eco2,$(ECO_LEVEL)),$(MAKE) eco-link-abort eco-link-abort-selftest)
 	$(MAKE) idle-power shift-ir ir-maps macro-supply $(ECO_TARGETS)
 	$(MAKE) supply-current $(ECO_TARGETS) $(ECO_IR)
 	$(MAKE) layout-picture shift-hold-groups tie-report $(ECO_REPORTS)

@@ -35,6 +35,7 @@ check eco1-xcheck make eco1-xcheck
 check eco2-function sh -c "make eco2-sources && signoff run signoff/greylock_dbe_eco2.toml --only lock,design,bench -j $jobs --out build/signoff/check_eco2_function"
 check eco2-early sh -c "make eco2-synth && signoff run signoff/greylock_dbe_eco2.toml --early build/greylock_dbe_eco2/synth/greylock_dbe.v -j $jobs --out build/signoff/check_eco2_early"
 check eco2-xcheck make eco2-xcheck
+check eco2-link-abort make eco2-link-abort eco2-link-abort-selftest
 
 echo "failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -21,18 +21,20 @@ fails = "bench"
 # ECO 2 against ECO 1's final database: the [frozen] table is generated into
 # signoff/greylock_dbe_eco2_frozen.toml (make eco2-frozen checks it)
 
-# The ECO's own size targets, from the splice of run 36 before its repair
-# passes: 51 cells added and 5 swept, 42 nets whose wires were dropped, and
-# no cell of ECO 1 moved. The repair and antenna rounds get room for about
-# 70 more cells (ECO 1's added 39 to its splice), and for seven times the
-# nets dropped (ECO 1 rerouted 4.3 times its own).
+# The ECO's own size targets, from the splice of run 39 before its repair
+# passes: 113 cells added and 60 swept, 83 nets whose wires were dropped,
+# and no cell of ECO 1 moved. The read hold changes the cones of the read
+# pointer and address, so the splice rebuilds them. The repair and antenna
+# rounds get room for about 70 more cells (ECO 1's added 39 to its splice)
+# and 15 more removed, and for seven times the nets dropped (ECO 1 rerouted
+# 4.3 times its own).
 [[goal]]
 figure = "cells_added"
-max = 120
+max = 180
 
 [[goal]]
 figure = "cells_removed"
-max = 20
+max = 75
 
 [[goal]]
 figure = "cells_resized"
@@ -44,4 +46,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 300
+max = 600

@@ -10,7 +10,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  READY_LOW = 0
  READY_HIGH = 1
-@@ -304,6 +306,25 @@
+@@ -304,6 +306,30 @@
          """
          self.op(OP_FORM_CHECK, arrivals, dropped)
  
@@ -25,9 +25,14 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +        self.op(OP_PHASE_RESET, (before << 12) | after,
 +                (hold_ns << 16) | phase_ps)
 +
-+    def cut_reset(self, link, taken, hold_ns):
-+        """Pulse one reset once taken words of the waiting packet are sent."""
-+        self.op(OP_CUT_RESET, (int(link) << 23) | taken, hold_ns)
++    def cut_reset(self, link, taken, hold_ns, hold_ready=False):
++        """Pulse one reset once taken words of the waiting packet are sent.
++
++        With hold_ready, tlm_ready stays low after the pulse until the script
++        raises it.
++        """
++        self.op(OP_CUT_RESET, (int(link) << 23) | (int(hold_ready) << 22) | taken,
++                hold_ns)
 +        if link:
 +            self.block.link_reset()
 +        else:
@@ -36,7 +41,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      def post_partial(self, words, count):
          """Send the first words of a packet and leave it open."""
          offset = self._store(words, last=False)
-@@ -1037,7 +1058,8 @@
+@@ -1037,7 +1063,8 @@
  
  def case_link_reset(depth):
      case = Case("link_reset", "link reset while running with an empty "
@@ -46,7 +51,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      case.prologue(frames=8)
      stream = Stream(*case.noise(dump_end(4, 8) + 1500, sigma=30.0))
  
-@@ -1064,7 +1086,12 @@
+@@ -1064,7 +1091,12 @@
      case.text("link reset with test_mode raised while it is held")
      case.link_reset(at=case.now, hold_link_cycles=60, test_mode=True)
      case.idle(400)
@@ -60,7 +65,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      return case
  
  
-@@ -1366,6 +1393,61 @@
+@@ -1366,6 +1398,79 @@
      return case
  
  
@@ -93,6 +98,24 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +        case.status()
 +        case.settle(300)
 +
++    # Publish a new packet while the first of two abort words waits at the
++    # port, then take them both and the new packet
++    for link, hold_ns in ((True, 160), (False, 280)):
++        case.text("%s reset with one word left, then a status packet published "
++                  "while tlm_ready is low" % ("link" if link else "core"))
++        case.tlm_ready(READY_LOW)
++        case.status()
++        case.settle(300)
++        case.cut_reset(link, STATUS_WORDS - 1, hold_ns, hold_ready=True)
++        case.idle(600)
++        if link:
++            lost += 1
++            case.drop_slack(lost)
++        case.status()
++        case.settle(300)
++        case.tlm_ready(READY_HIGH)
++        case.idle(300)
++
 +
 +def reset_phases(case):
 +    """Offer command words back to back across core_rst_n at ten phases."""
@@ -122,7 +145,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  CASES = [
      case_workload,
      case_tones,
-@@ -1389,7 +1471,10 @@
+@@ -1389,7 +1494,10 @@
          epilog="ECO 1's cases are written from the project root, once make "
                 "eco1-sources has made the patched copy, by: python3 "
                 "build/greylock_dbe_eco1/src/model/make_cases.py --depth 9 "

@@ -76,13 +76,14 @@ diff -ruN a/rtl/link_bridge.sv b/rtl/link_bridge.sv
 diff -ruN a/rtl/telemetry_link.sv b/rtl/telemetry_link.sv
 --- a/rtl/telemetry_link.sv
 +++ b/rtl/telemetry_link.sv
-@@ -44,23 +44,45 @@
+@@ -44,31 +44,63 @@
  
    logic        open_since_link_reset;
    logic        open_since_core_reset;
 +  logic        one_left_since_link_reset;
 +  logic        one_left_since_core_reset;
 +  logic        next_is_last;
++  logic        first_abort_offered;
 +  logic        valid_rst_n;
  
    assign take        = tlm_valid & tlm_ready;
@@ -129,7 +130,25 @@ diff -ruN a/rtl/telemetry_link.sv b/rtl/telemetry_link.sv
    assign abort_needed = (open_since_link_reset | open_since_core_reset) & (remaining == 8'd0) &
                          ~in_flight & ~skid_valid & ~tlm_valid;
    assign abort_load   = ~link_block & abort_needed;
-@@ -129,7 +151,7 @@
+ 
++  // The output register offers the abort word without tlm_last: the flags still say that the
++  // next word is the cut packet's last, which in any other word would carry tlm_last. Nothing
++  // is read while it is offered, nor in the cycle in which it is taken, so the framer stays
++  // empty and the abort word with tlm_last is the next word loaded, before any word of a
++  // packet published meanwhile.
++  assign first_abort_offered = tlm_valid & ~tlm_last &
++                               (one_left_since_link_reset | one_left_since_core_reset);
++
+   // Read a published word when the output and skid registers can hold it
+   assign held        = {1'b0, tlm_valid} + {1'b0, skid_valid} + {1'b0, in_flight} - {1'b0, take};
+   assign room        = held <= 2'd1;
+-  assign buffer_read = ~link_block & ~abort_needed & (read_pointer != published_pointer) & room;
++  assign buffer_read = ~link_block & ~abort_needed & ~first_abort_offered &
++                       (read_pointer != published_pointer) & room;
+   assign buffer_read_address = read_pointer[7:0];
+ 
+   always_ff @(posedge link_clk or negedge link_rst_n) begin
+@@ -129,7 +161,7 @@
        output_last = arrival_last;
      end else begin
        output_data = ABORT_WORD;
@@ -138,7 +157,7 @@ diff -ruN a/rtl/telemetry_link.sv b/rtl/telemetry_link.sv
      end
    end
  
-@@ -150,9 +172,13 @@
+@@ -150,9 +182,13 @@
      end
    end
  

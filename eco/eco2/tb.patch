@@ -253,7 +253,7 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
        default: tlm_ready <= #(LINK_DRIVE_NS) ready_lfsr[1:0] != 2'b00;
      endcase
    end
-@@ -764,6 +842,74 @@
+@@ -764,6 +842,96 @@
      if (core_release_valid) core_release_requests++;
    endtask
  
@@ -288,15 +288,19 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
 +  endtask
 +
 +  // Reset pulse on a telemetry packet held after a set number of its words. tlm_ready takes
-+  // exactly those words, then stays low through the pulse.
++  // exactly those words, then stays low through the pulse. With cut_hold_ready it stays low
++  // after the pulse too, until the script raises it, so the first abort word waits at the port.
 +  bit     cut_link = 1'b0;
++  bit     cut_hold_ready = 1'b0;
 +  int     cut_taken = 0;
 +  int     cut_hold_ns = 0;
 +
 +  task automatic cut_reset_task();
 +    bit on_link = cut_link;
++    bit hold_ready = cut_hold_ready;
 +    int taken = cut_taken;
 +    int hold_ns = cut_hold_ns;
++    int wait_cycles;
 +    ready_budget = taken;
 +    ready_mode = READY_BUDGET;
 +    do begin
@@ -321,14 +325,32 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
 +      core_rst_n = 1'b1;
 +      core_reset_done++;
 +    end
-+    repeat (4) @(posedge link_clk);
-+    ready_mode = 1;
++    if (!hold_ready) begin
++      repeat (4) @(posedge link_clk);
++      ready_mode = 1;
++      return;
++    end
++
++    // Hold tlm_ready low and see the abort word without tlm_last offered
++    ready_mode = 0;
++    wait_cycles = 0;
++    do begin
++      @(posedge link_clk);
++      #1;
++      wait_cycles++;
++    end while (!tlm_valid && wait_cycles < 200);
++    if (!tlm_valid || tlm_data != ABORT_WORD || tlm_last) begin
++      fail($sformatf("after the reset the link offers %08h (tlm_valid %0d, tlm_last %0d), not an abort word without tlm_last",
++                     tlm_data, tlm_valid, tlm_last));
++    end else begin
++      $display("bench: [%0d] abort word without tlm_last offered, tlm_ready held low", cycle);
++    end
 +  endtask
 +
    // Full-load window. A mark takes effect at the core edge at which the block takes the
    // next sample entry, so a window placed inside a continuous drive starts and ends on
    // whole samples.
-@@ -846,7 +992,7 @@
+@@ -846,7 +1014,7 @@
      if (link_reset_done != link_reset_requests) fail("a link reset never fired");
      if (rx_in_packet) fail($sformatf("the link went quiet inside packet seq %0d", rx_sequence));
      if (sender_busy || post_read != post_write) fail("command packets were never taken");
@@ -337,7 +359,7 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
      for (int s = 0; s < 256; s++) begin
        if (expected_offset[last_epoch][s] >= 0) begin
          last = s;
-@@ -877,6 +1023,7 @@
+@@ -877,6 +1045,7 @@
      int quiet;
      int length;
      int repeats;
@@ -345,7 +367,7 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
  
      // Assert both resets before the first clock edge. They fall rather than start low, so
      // that the asynchronous resets act on a random start at once.
-@@ -893,8 +1040,11 @@
+@@ -893,8 +1062,11 @@
        $finish;
      end
  
@@ -359,7 +381,7 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
      $readmemh({path, "/script.hex"}, script);
      $readmemh({path, "/samples.hex"}, samples);
      $readmemh({path, "/commands.hex"}, commands);
-@@ -1002,6 +1152,25 @@
+@@ -1002,6 +1174,26 @@
            form_expected = b;
            form_checks++;
          end
@@ -375,6 +397,7 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
 +        end
 +        OP_CUT_RESET: begin
 +          cut_link = a[23];
++          cut_hold_ready = a[22];
 +          cut_taken = a & 16'hFFFF;
 +          cut_hold_ns = b;
 +          if (!cut_link) core_reset_requests++;
