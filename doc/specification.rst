@@ -17,9 +17,9 @@ also carries all configuration in.
 This document is the plan made exact. The ports, registers and packets that a
 user sees are tabulated in the interface description (Greylock-DBE interface,
 all sections). Release 1.1 adds calibration dumps as an ECO on release 1.0
-(section ECO 1: calibration dumps), and release 1.2 mends the link side at a
-reset as a second ECO on release 1.1 (section ECO 2: the link side at a
-reset). The reference for the unscramble stage is
+(section ECO 1: calibration dumps), and release 1.3 sets the link side's
+behaviour at a reset as a second ECO on release 1.1 (section ECO 2: the link
+side at a reset). The reference for the unscramble stage is
 "A 1.5GS/s 4096-Point Digital Spectrum Analyzer for Space-Borne
 Applications", section Architecture.
 
@@ -942,4 +942,9 @@ module that ECO 2 leaves alone. The two new registers are on the link clock,
 so each hangs on the nearest leaf of the link branch below the link clock
 multiplexer and joins a chain of group 3 between two link flops. ECO 2 is
 signed off as its own level, ``greylock_dbe_eco2``, with the block's limits
-unchanged and a ``[frozen]`` table against ECO 1's final database.
+unchanged and a ``[frozen]`` table against ECO 1's final database. Its
+checks include a proof on the framer alone (``make eco2-link-abort``) that
+the second abort word directly follows the first. The proof assumes the
+interface's minimum reset width, ``link_block`` within three link edges of
+a reset, and read data other than the abort word, and it leaves out a reset
+of each domain before the second abort word is taken.

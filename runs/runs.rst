@@ -441,3 +441,14 @@ hold slack over every mode and corner.
      -
      -
      - `run38_eco_checks.rst`
+   * - 39
+     - 607ba24, on run 36's ECO 1 layout
+     - ECO 2 with the read hold: stage to GDS, EQUIVALENCE PASS, then SIGNOFF PASS greylock_dbe_eco2 (trial, not recorded)
+     - +0.144
+     - 0.00
+     - +0.028
+     - 0
+     - no marker
+     - 54,060
+     - 56.2%
+     - `run39_eco2_read_hold.rst`
