@@ -205,16 +205,18 @@ both together                 The block starts as from power-up.
 From the assertion of either reset pin, ``cmd_ready`` and ``tlm_valid`` are low
 and no word moves in either direction. Both fall asynchronously, through the
 clears of the reset synchronizers and then of their own registers. At the
-slow corner they fall 7.4 ns after ``core_rst_n`` and 3.3 ns after
+slow corner they fall 7.4 ns after ``core_rst_n`` and 3.2 ns after
 ``link_rst_n`` (2.7 ns and 1.2 ns at the fast corner), with 20 fF on each
-port. Because each reset is asynchronous to ``link_clk``, a ``link_clk`` edge
+port (``make reset-to-ports``, run 39). Because each reset is asynchronous to ``link_clk``, a ``link_clk`` edge
 that comes within that time of the fall can still see either output high and
 move one word. Treat such a word as one that moved before the reset. A command
 word taken then is discarded with the command FIFO's contents, and a telemetry
 word taken then belongs to the packet that the reset cuts.
 
 The reset outcomes for packets in flight are in the interface description
-(Greylock-DBE interface, section Resets). In shift and capture,
+(Greylock-DBE interface, section Resets). A telemetry packet cut by a reset
+ends with abort words, unless the other domain is reset too before they are
+taken, which counts as both together. In shift and capture,
 ``test_mode`` bypasses the synchronizers and the tester drives both resets
 directly. The tester changes them only with ``core_clk`` held.
 
@@ -427,15 +429,15 @@ Open items
 ~~~~~~~~~~
 
 Release 1.0 is signed off: run 19 gives SIGNOFF PASS on run 18's layout,
-and runs 26 and 37 again on rebuilds. Release 1.1 (ECO 1) is signed off by
-run 28 on run 27's layout and by run 37 on run 36's, and release 1.2
-(ECO 2) by run 37 on run 36's layout, with setup +0.143 ns and hold
-+0.027 ns over every mode and corner. Run 34 is the last ``make signoff``
-from a clean checkout (release 1.1). The kit's extra DRC rules, which the
-sign-off runs leave out as at a release, give no marker on the GDS of
-release 1.0 (run 35), release 1.1 (runs 31 and 34) and release 1.2 (run 38,
-862 rules, 2 hours 30 minutes on eight threads); ``make eco2-drc-extra``,
-``make eco1-drc-extra`` and ``make release-drc-extra`` run them on each
+and runs 26, 37 and 40 again on rebuilds. Release 1.1 (ECO 1) is signed off
+by run 28 on run 27's layout and by runs 37 and 40 on rebuilds. Release 1.3
+(ECO 2) is signed off by run 40, a ``make signoff`` from a clean checkout
+of commit 607ba24, with setup +0.144 ns and hold +0.028 ns over every mode
+and corner. The kit's extra DRC rules, which the sign-off runs leave out as
+at a release, give no marker on the GDS of release 1.0 (run 35), release
+1.1 (runs 31 and 34) and release 1.3 (run 40, 2 hours 18 minutes on eight
+threads); ``make eco2-drc-extra``, ``make eco1-drc-extra`` and ``make
+release-drc-extra`` run them on each
 level's GDS. Release 1.0's sign-off found no short, open or LVS mismatch, with the kit's SRAM macros taken as
 black boxes, and met every setup, hold, recovery and removal check in all
 modes at all three corners; the worst hold is +0.010 ns (func, fast

@@ -452,3 +452,14 @@ hold slack over every mode and corner.
      - 54,060
      - 56.2%
      - `run39_eco2_read_hold.rst`
+   * - 40
+     - 607ba24, clean checkout
+     - make signoff: all three levels rebuilt, SIGNOFF PASS for greylock_dbe, greylock_dbe_eco1 and greylock_dbe_eco2, project checks on both ECO levels, extra DRC rules on ECO 2's GDS
+     - +0.144
+     - 0.00
+     - +0.028
+     - 0
+     - no marker, extra rules included
+     - 54,060
+     - 56.2%
+     - `run40_make_signoff.rst`

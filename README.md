@@ -8,20 +8,18 @@ accumulates bin powers over 4 to 8,192 frames, flags bins that stand above the
 median of their history, and returns weighted band powers, flag masks and the
 spectrum over a 32-bit valid/ready link that also carries its configuration.
 
-![Routed block of release 1.2 (run 36's layout, pictured in run 38): macros tan, cell rows grey, TopMetal1 straps (VDD red, VSS blue) with Metal5 macro straps, signal pins green, supply taps black](runs/layout.png)
+![Routed block of release 1.3 (run 40's layout and picture): macros tan, cell rows grey, TopMetal1 straps (VDD red, VSS blue) with Metal5 macro straps, signal pins green, supply taps black](runs/layout.png)
 
-**Release 1.2 is release 1.1 with ECO 2, which mends the link side at a
-reset (specification, section ECO 2: the link side at a reset), built as an
-ECO on release 1.1's final database. Run 36 rebuilt all three levels from an
-empty build folder, release 1.0 and 1.1 byte-equal to run 34, and run 37
-signs each off again: `SIGNOFF PASS greylock_dbe: 30 passed`, `SIGNOFF
-PASS greylock_dbe_eco1: 31 passed` and `SIGNOFF PASS greylock_dbe_eco2: 31
-passed` (not applicable: rebuilt, levels, record, and frozen at release
-1.0). Run 38 passes every project check, view read-back and self-test on
-both ECO levels, and the kit's extra DRC rules give no marker on ECO 2's
-GDS.** No single
-`make signoff` from a clean checkout has run at release 1.2's commit; run
-34 (commit b1dfe16) is the last for release 1.1.
+**Release 1.3 is release 1.1 with ECO 2, which sets the link side's
+behaviour at a reset (specification, section ECO 2: the link side at a
+reset), built as an ECO on release 1.1's final database.** Run 40, one `make
+signoff` from a clean checkout of commit 607ba24, gives `SIGNOFF PASS
+greylock_dbe: 29 passed`, `SIGNOFF PASS greylock_dbe_eco1: 30 passed` and
+`SIGNOFF PASS greylock_dbe_eco2: 30 passed`, every project check passes on
+both ECO levels, and the kit's extra DRC rules give no marker on ECO 2's GDS (drc PASS in 2 h 18 min); `make signoff` returned 0 after 4 h 50 min. The clone lay outside the folder of the
+locked limits, so each level's lock check read "not applicable" there; the
+same `signoff/` files pass it at each level in this repository (run 40's
+record). The commits after 607ba24 change documents and records only.
 
 Release 1.0 (commit b978d1e) and release 1.1 stay signed off and
 buildable: rtl/, tb/, model/, constraints/ and flow/ hold release 1.0, and
@@ -36,89 +34,92 @@ becomes dead, places the new cells in free sites with every other cell
 locked, proves the result equivalent to the resynthesized netlist before
 routing, then repairs with every lower-level cell kept at its place,
 routes, repairs antennas, fills, extracts and streams. ECO 2's stage took
-39 minutes in run 36. ECO 2 builds on ECO 1, so every ECO script and patch
-stays in the build.
+38 minutes in run 39. ECO 2 builds on ECO 1, so every ECO script and patch
+stays in the build. Release 1.2, with ECO 2 before its read hold, builds
+at commit 680b657; no ECO 3 level exists, and
+`signoff/greylock_dbe_eco3.limits.toml` is the locked file, copied
+unchanged.
 
-The testbench now also drives `dropped_packets` into saturation (the last
-phase of backpressure, at every level), so coverage no longer excludes it,
-and ECO 2's bench judges `cmd_ready` and `tlm_valid` at every link edge of
-a reset and frames telemetry as a host does (its link_reset run). The
-figures below come from runs 36 to 38 unless a row names another run.
+The testbench drives `dropped_packets` into saturation in the last phase
+of backpressure, at every level. ECO 2's bench judges `cmd_ready` and
+`tlm_valid` at every link edge of a reset and frames telemetry as a host
+does. Its link_reset run cuts status packets by each reset with one and two
+words left, and with one word left again while `tlm_ready` is held low and
+a new status packet is published behind the first abort word. A proof on
+the framer (`make eco2-link-abort`, `tests/formal/`) shows that the second
+abort word directly follows the first. The figures below come from run 40
+unless a row names another run.
 
 ## Targets and results
 
-| Target | Required | Release 1.2 (ECO 2) | Release 1.1 (ECO 1) | Release 1.0 | Source | State |
+| Target | Required | Release 1.3 (ECO 2) | Release 1.1 (ECO 1) | Release 1.0 | Source | State |
 | --- | --- | --- | --- | --- | --- | --- |
-| dump interval, shortest dump | at most 1,030 core cycles | 1,024 | 1,024 | 1,024 | bench `+test=workload`, run 37 | met |
-| band packet after a dump's last sample | at most 1,200 core cycles | 878 | 878 | 878 | bench `+test=workload`, run 37 | met |
-| bench runs on RTL and on both netlists | all pass | 12 runs (bench 16 of 16); gatesim 24 of 24 | 12 runs (16 of 16); 24 of 24 | 11 runs (15 of 15); 22 of 22 | run 37 | met |
-| reset behaviour of the link side | no word moves from a reset's assertion; a cut packet always reads as cut | link_reset passes: ports low at every link edge of 12 resets, cuts with one and two words left recognized | fails ECO 2's link_reset (ports high at link edge 1 of a core reset; a cut with one word left reads as whole) | same as release 1.1 | ECO 2's bench, run 37; commit 23a2a40 | met in release 1.2 |
-| mutants caught | 85% of all, 70% in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | run 37 (survivors: see Open) | met |
-| line and branch coverage | 90% each | 100% (1,028 lines), 100% (451 branches) | 100% (1,020), 100% (446) | 100% (1,007), 100% (441) | run 37, three written exclusions at each level | met |
-| ECO proof before routing | every compare point proved | 21,141 points, 801 proved, none undecided | 21,137 points, 700 by z3, none undecided |  | runs 36 and 27 | met |
-| rtl check (netlist against RTL) | passes | passes; 87 of 29,608 points rest on random runs (see Open) | passes; 86 of 29,602 | passes; 87 of 29,590 | run 37 | met, not a full proof |
-| ECO size: cells added, removed, resized, moved; nets rerouted | ECO 2: at most 120, 20, 20, 0; 300 (run 36's splice). ECO 1: 500, 200, 20, 0; 1,300 (run 21) | 55, 5, 0, 0; 146 | 426, 160, 9, 0; 1,059 |  | run 37 (goals) | met |
-| frozen against the level below | ports, pins, pin order, outline, placement and clock tree kept, except the listed cells | 7 of 7 items against release 1.1; 5 swept cells and 2 clock-tree sinks listed | 7 of 7 against release 1.0; 160 swept cells and 5 sinks |  | run 37 | met |
-| routed setup slack, every mode and corner | at least 0 | +0.143 ns (func, slow corner) | +0.146 ns | +0.142 ns | run 37 | met |
-| routed hold, every mode and corner | at least 0 | +0.027 ns (fast corner) | +0.027 ns (shift and capture, fast) | +0.010 ns (func, fast) | run 37 | met |
-| static IR drop at full-load power, slow corner | at most 1.6% (sign-off) | 0.73% VDD, 0.72% VSS at 148.9 mW | 0.73% at 148.9 mW | 0.73% at 148.8 mW | run 37 | met |
-| static IR drop at 1.25 times full load | at most 2% | 1.40% | 1.40% | 1.39% | `make ir-maps`, run 38; release 1.0 run 18 | met |
-| static IR drop in shift | at most 2% at 1.25 times the worst group's slot current | 0.72% | 0.72% | 0.72% | `make shift-ir`, run 38; release 1.0 run 18 | met |
-| supply current by pin and current density | within the kit's DC limits | 5.5 to 27.8 mA a pin at full load, 34.8 mA at 1.25 times; worst segment 0.903, worst via array 0.369 of its limit | worst segment 0.902, via array 0.369 | not measured | `make supply-current` on run 37's current files, run 38 | met |
-| macro supply connections | a via on every macro supply pin shape | 1,896 shapes, none without a via; fewest 1 (VDDARRAY! of the 64x64 macros) | same | same (grid of run 26) | `make macro-supply`, run 38; release 1.0 run 26 | met |
-| idle power | at most 15% of full load | 14.31% | 14.31% | 14.24% | `make idle-power`, run 38; release 1.0 run 18 | met |
-| hold buffers | at most 10% of cell area | 2.05% (1,540 buffers) | 2.05% (1,539) | 2.04% (1,532) | `make check-hold`, run 38; release 1.0 run 18 | met |
-| outline | die area 4.0 to 4.2 mm2, 1.4:1 | 2,395.20 by 1,719.90 um, 4.12 mm2, unchanged | same | same | run 37 (goals, frozen) | met |
-| scan | 16 chains, lengths within 5% | 16 chains of 542 to 546 flops; chain 15 holds ECO 2's 2 new flops (545) | 542 to 546; chain 9 holds ECO 1's 4 | 542 or 543 | runs 36 and 38; release 1.0 run 18 | met |
-| shift simulation on the final netlist | every bit of every chain | passes, 0 wrong bits | passes | passes | `make eco2-scan-shift`, `make eco1-scan-shift` (run 38), `make scan-shift` | met |
-| clock-domain crossings | each listed | 11 of 11 | 11 of 11 | 11 of 11 | run 37 | met |
-| antenna | no net over the ratio | none | none | none | run 37 | met |
-| routing and LVS | no short or open; LVS clean | clean (macros as black boxes) | clean | clean | run 37 | met |
-| DRC, the kit's main rules | clean | no marker (590 rules) | no marker | no marker | run 37 | met |
-| DRC, the kit's extra rules | clean | no marker (862 rules with the main ones); drc PASS in 2 h 30 min on eight threads | no marker; drc PASS in 2 h 0 min (run 31) | no marker; drc PASS in 2 h 27 min | runs 38, 31 and 34, 35 | met |
-| electrical limits | slew, capacitance, fanout | no miss at any corner | no miss | no miss | run 37 | met |
+| dump interval, shortest dump | at most 1,030 core cycles | 1,024 | 1,024 | 1,024 | bench `+test=workload`, run 40 | met |
+| band packet after a dump's last sample | at most 1,200 core cycles | 878 | 878 | 878 | bench `+test=workload`, run 40 | met |
+| bench runs on RTL and on both netlists | all pass | 12 runs (bench 16 of 16); gatesim 24 of 24 | 12 runs (16 of 16); 24 of 24 | 11 runs (15 of 15); 22 of 22 | run 40 | met |
+| reset behaviour of the link side | no word moves from a reset's assertion; a cut packet always reads as cut, and its second abort word comes directly after the first | link_reset passes: ports low at every link edge of each reset; cuts with one and two words left by each reset, and with one word left while `tlm_ready` is held low and a new status packet is published, end with their abort words first; `make eco2-link-abort` proves the second abort word on the framer | fails ECO 2's link_reset (ports high at link edge 1 of a core reset; a cut with one word left reads as whole) | same as release 1.1 | ECO 2's bench and proof, run 40; release 1.2 (commit 680b657) fails the held-ready cuts and the proof (run 39) | met in release 1.3 |
+| mutants caught | 85% of all, 70% in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | run 40 (survivors: see Open) | met |
+| line and branch coverage | 90% each | 100% (1,028 lines), 100% (451 branches) | 100% (1,020), 100% (446) | 100% (1,007), 100% (441) | run 40, three written exclusions at each level | met |
+| ECO proof before routing | every compare point proved | 21,141 points, 783 proved, none undecided | 21,137 points, 700 by z3, none undecided |  | run 40 | met |
+| rtl check (netlist against RTL) | passes | passes; 87 of 29,608 points rest on random runs (see Open) | passes; 86 of 29,602 | passes; 87 of 29,590 | run 40 | met, not a full proof |
+| ECO size: cells added, removed, resized, moved; nets rerouted | ECO 2: at most 180, 75, 20, 0; 600 (run 39's splice). ECO 1: 500, 200, 20, 0; 1,300 (run 21) | 126, 60, 0, 0; 330 | 426, 160, 9, 0; 1,059 |  | run 40 (goals) | met |
+| frozen against the level below | ports, pins, pin order, outline, placement and clock tree kept, except the listed cells | 7 of 7 items against release 1.1; 60 swept cells and 2 clock-tree sinks listed | 7 of 7 against release 1.0; 160 swept cells and 5 sinks |  | run 40 | met |
+| routed setup slack, every mode and corner | at least 0 | +0.144 ns (func, slow corner) | +0.146 ns | +0.142 ns | run 40 | met |
+| routed hold, every mode and corner | at least 0 | +0.028 ns (fast corner) | +0.027 ns (shift and capture, fast) | +0.010 ns (func, fast) | run 40 | met |
+| static IR drop at full-load power, slow corner | at most 1.6% (sign-off) | 0.73% VDD, 0.72% VSS at 148.9 mW | 0.73% at 148.9 mW | 0.73% at 148.8 mW | run 40 | met |
+| static IR drop at 1.25 times full load | at most 2% | 1.40% | 1.40% | 1.39% | `make ir-maps`, run 40; release 1.0 run 18 | met |
+| static IR drop in shift | at most 2% at 1.25 times the worst group's slot current | 0.72% | 0.72% | 0.72% | `make shift-ir`, run 40; release 1.0 run 18 | met |
+| supply current by pin and current density | within the kit's DC limits | 5.5 to 27.8 mA a pin at full load, 34.8 mA at 1.25 times; worst segment 0.903, worst via array 0.369 of its limit | worst segment 0.902, via array 0.369 | not measured | `make supply-current` on run 40's current files | met |
+| macro supply connections | a via on every macro supply pin shape | 1,896 shapes, none without a via; fewest 1 (VDDARRAY! of the 64x64 macros) | same | same (grid of run 26) | `make macro-supply`, run 40; release 1.0 run 26 | met |
+| idle power | at most 15% of full load | 14.31% | 14.31% | 14.24% | `make idle-power`, run 40; release 1.0 run 18 | met |
+| hold buffers | at most 10% of cell area | 2.05% (1,540 buffers) | 2.05% (1,539) | 2.04% (1,532) | `make check-hold`, run 40; release 1.0 run 18 | met |
+| outline | die area 4.0 to 4.2 mm2, 1.4:1 | 2,395.20 by 1,719.90 um, 4.12 mm2, unchanged | same | same | run 40 (goals, frozen) | met |
+| scan | 16 chains, lengths within 5% | 16 chains of 542 to 546 flops; chain 15 holds ECO 2's 2 new flops (545) | 542 to 546; chain 9 holds ECO 1's 4 | 542 or 543 | run 40; release 1.0 run 18 | met |
+| shift simulation on the final netlist | every bit of every chain | passes, 0 wrong bits | passes | passes | `make eco2-scan-shift`, `make eco1-scan-shift` (run 40), `make scan-shift` | met |
+| clock-domain crossings | each listed | 11 of 11 | 11 of 11 | 11 of 11 | run 40 | met |
+| antenna | no net over the ratio | none | none | none | run 40 | met |
+| routing and LVS | no short or open; LVS clean | clean (macros as black boxes) | clean | clean | run 40 | met |
+| DRC, the kit's main rules | clean | no marker (590 rules) | no marker | no marker | run 40 | met |
+| DRC, the kit's extra rules | clean | no marker; drc PASS in 2 h 18 min on eight threads | no marker; drc PASS in 2 h 0 min (run 31) | no marker; drc PASS in 2 h 27 min | runs 40, 31 and 34, 35 | met |
+| electrical limits | slew, capacitance, fanout | no miss at any corner | no miss | no miss | run 40 | met |
 
 Figures from runs are recorded in `runs/runs.rst`, with a record of each run
 that decided something. `runs/signoff.csv` is written by `signoff run
 --record` and holds the figures of runs 26 (`greylock_dbe`), 28
-(`greylock_dbe_eco1`) and 37 (`greylock_dbe_eco2`); run 37 wrote the first
+(`greylock_dbe_eco1`) and 40 (`greylock_dbe_eco2`); run 40 wrote the first
 two again unchanged. The pictures in `runs/ir/` are written by `make
 ir-maps` on release 1.1's database in run 32 (full load and the worst shift
 group, VDD and VSS), and `runs/layout.png` by `make layout-picture` on
-release 1.2's database in run 38.
+release 1.3's database in run 40.
 
 ### Closed and open
 
-Closed by runs 36 to 38: all three levels from an empty build folder; the
-ECO 2 stage (synthesis with ECO 1's mapping, splice, sweep, the new link
-registers on the link clock branch and in chain 15, placement with ECO 1's
-cells locked, the proof before routing, repair with every cell of ECO 1
-kept at its place, routing, antenna rounds, fill, extraction and stream);
-every check of each level's sign-off run, with backpressure's saturation
-run and without the coverage exclusion of `dropped_packets`; and every
+Closed by runs 39 and 40: the read hold in ECO 2 (a packet published while
+the first of two abort words waits can no longer follow it), with a bench
+case and a proof that fail on release 1.2 and pass on release 1.3; every
+level rebuilt from a clean checkout, release 1.0 and 1.1 byte-equal to run
+34, ECO 2 equal to run 39's trial; the sign-off run of each level; every
 project check on both ECO levels' databases (the shift flush through the
 chains on the final netlist, hold-buffer area, the four-state run on the
-patched RTL, idle power, shift IR drop, the IR maps, supply current by pin
-and grid current density, the macro supply connections, shift hold by
-group, the tie report, the views with their read-back, the pin order
-against release 1.0's, and the self-tests of the target scripts, the ECO
-proof, the pin-order comparison, the frozen table's writer and the repair
-stage's stop on a moved cell); and the kit's extra DRC rules on ECO 2's GDS
-with no marker. Release 1.0's own project checks were not run again; its
+patched RTL, the abort-word proof and its self-test, idle power, shift IR
+drop, the IR maps, supply current by pin and grid current density, the
+macro supply connections, shift hold by group, the tie report, the views
+with their read-back, the pin order against release 1.0's, and the
+self-tests of the target scripts, the ECO proof, the pin-order comparison,
+the frozen table's writer and the repair stage's stop on a moved cell); and
+the kit's extra DRC rules on ECO 2's GDS. Run 39 traced the second func
+pass's low reading to a buffer that the first pass sizes before its nets
+have parasitics. Release 1.0's own project checks were not run again; its
 column gives runs 18 and 26.
 
 Open:
 
-* No `make signoff` from a clean checkout has run at release 1.2's commit.
-  Runs 36 to 38 ran its steps one by one on one build folder (commits
-  d1eb1b8 to 23a2a40), and the commits after them change documents and
-  records only.
 * The rtl check of each level rests compare points of release 1.0's
   multiplier logic on 20,000 random cycles, not on a proof, as its note
   says: 87 of 29,590 for release 1.0, 86 of 29,602 for release 1.1 and 87
-  of 29,608 for release 1.2 (run 37). Its `points.txt` names them:
+  of 29,608 for release 1.3 (run 40). Its `points.txt` names them:
   `u_ranking.u_threshold_compare.limit` (bits 7 to 23 in releases 1.0 and
-  1.2, 8 to 23 in release 1.1), the filterbank's `partial_low[0]` and `[1]` (28),
+  1.3, 8 to 23 in release 1.1), the filterbank's `partial_low[0]` and `[1]` (28),
   the twiddle products' carries (38), `weight_difference` (2) and the
   power's `partial_carry` (2). Neither ECO changes them; each ECO's equiv
   check and its proof before routing prove every point.
@@ -127,6 +128,16 @@ Open:
   of mutated copies, to change no output under legal input, and one is a
   long counter (run 37's record gives each reason). These are arguments,
   not proofs.
+* A telemetry packet cut by a reset of one domain loses its abort words
+  when the other domain is reset before they are taken, since each copy of
+  the framer's flags survives only the other domain's reset. The
+  specification and the interface count that as both resets together. The
+  proof leaves the case out, and it read as a counterexample when included
+  (run 39).
+* The proof of the second abort word covers the framer alone, with
+  `link_block`, `link_clear`, the published pointer and the resets as
+  inputs under written assumptions, and it tells an abort word from packet
+  data by value.
 * The density rules are not run; the stream has no metal fill, and the
   integration notes leave fill and density to the chip.
 * The grid's 48 PDN-0110 warnings stay: a Metal5 strap overlaps the end of
@@ -134,12 +145,13 @@ Open:
   little for a via. Every macro supply pin shape has a via; the thinnest
   connection is one via on each VDDARRAY! shape of the two 64x64 FFT delay
   macros. A change to the grid belongs to the next base release.
-* The cell count, 54,054 logic cells in release 1.2 against the plan's
+* The cell count, 54,060 logic cells in release 1.3 against the plan's
   33,000, within the ceiling of 66,000 that the limits set.
 * The cause of run 14's capture hold miss was not traced; the path reads
-  +0.013 ns or more in every later run. Nor was the cause of the low setup
-  reading (-0.820 ns) on which the ECO 2 stage's second func pass starts
-  (run 36).
+  +0.013 ns or more in every later run.
+* ECO 2's size targets were set again from run 39's splice, since the read
+  hold rebuilds the read pointer's cones; the targets set from run 36's
+  splice (120, 20, 20, 0; 300) no longer apply.
 
 ## Layout of the repository
 
@@ -150,6 +162,8 @@ Open:
 | `model/` | the bit-accurate reference model and the generator of the bench's cases |
 | `tests/cases/` | generated cases (stimulus and expected packets), with the command that made them; ECO 1's in `eco1/`, and ECO 2's own link_reset case in `eco2/` |
 | `tests/xcheck/` | the four-state Icarus run |
+| `tests/formal/` | the proof that the framer's second abort word follows the first (ECO 2) |
+| `tests/faults/` | deliberate faults that the sign-off runs and the proof's self-test must catch |
 | `tests/scan/` | the shift flush through every chain |
 | `tests/targets/` | the benches that give the power and IR scripts their activity |
 | `constraints/` | one SDC per mode: `func.sdc`, `shift.sdc`, `capture.sdc` |
@@ -207,11 +221,12 @@ Other targets:
 | `make bench` | the testbench in Verilator, every run |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make xcheck` | the four-state Icarus run |
-| `make signoff` | `make final`, then release 1.0's sign-off run beside the ECO 1 stage, then ECO 1's sign-off run beside the ECO 2 stage, then ECO 2's sign-off run (each with `--record`), then `make eco2-closing-checks` with `ECO_CHECKS="eco1-checks eco2-checks"`: the project's checks, reports and views on both ECOs' databases beside the kit's extra DRC rules on ECO 2's GDS |
+| `make signoff` | `make final`, then release 1.0's sign-off run beside the ECO 1 stage, then ECO 1's sign-off run beside the ECO 2 stage (each with `--record`), then `make eco2-closing-checks` with `ECO_CHECKS="eco2-signoff eco1-checks eco2-checks"`: the kit's extra DRC rules on ECO 2's GDS beside ECO 2's sign-off run and then the project's checks, reports and views on both ECOs' databases |
 | `make eco1-sources`, `make eco2-sources` | applies the patches in `eco/` to a copy of `rtl/`, `tb/` and `model/` under `build/greylock_dbe_eco1/src`, and those in `eco/eco2/` to a copy of that under `build/greylock_dbe_eco2/src` |
 | `make eco1-final`, `make eco2-final` | an ECO stage on the final database of the level below (release 1.0 for ECO 1, ECO 1 for ECO 2): synthesis, splice and sweep, placement of the new cells, the proof, repair passes, routing, antenna rounds, fill, extraction and GDS under `build/greylock_dbe_eco1/` or `build/greylock_dbe_eco2/`; every `eco1-*` and `eco2-*` target runs the `eco-*` rule of `eco/eco.mk` with `ECO_LEVEL` set |
 | `make eco1-signoff`, `make eco2-signoff` | checks the committed frozen table against the two databases (`make eco1-frozen`), then signs off the level with `signoff/greylock_dbe_eco1.toml` or `signoff/greylock_dbe_eco2.toml` |
-| `make eco1-checks`, `make eco2-checks` | the project's checks and the views on the level's database, and the self-tests of the target scripts, the proof, the pin-order comparison, the frozen table's writer and the repair stage's stop on a moved cell |
+| `make eco1-checks`, `make eco2-checks` | the project's checks and the views on the level's database, and the self-tests of the target scripts, the proof, the pin-order comparison, the frozen table's writer and the repair stage's stop on a moved cell; at ECO 2 also the abort-word proof and its self-test |
+| `make eco2-link-abort`, `make eco2-link-abort-selftest` | the proof (abc pdr, `tests/formal/link_abort.sh`) that the framer's second abort word directly follows the first, on ECO 2's patched RTL, and the same proof on a copy without the read hold (`tests/faults/abort_read.patch`), which must fail on a counterexample |
 | `make eco1-drc-extra`, `make eco2-drc-extra` | the kit's main and extra DRC rules on the level's GDS (`signoff/greylock_dbe_eco1_drc.toml` or `greylock_dbe_eco2_drc.toml`, `--only drc -j 8`) |
 | `make release-drc-extra` | the same on release 1.0's GDS |
 | `make eco1-frozen-update`, `make eco2-frozen-update` | writes the level's frozen table (`signoff/greylock_dbe_eco1_frozen.toml`, `greylock_dbe_eco2_frozen.toml`) from its final database and the one below |
@@ -220,15 +235,14 @@ Other targets:
 
 A stage is rebuilt only when the hash of its inputs changes. `build/` can be a
 link to a cache folder; a clean checkout rebuilds everything from committed
-files. In run 36, from synthesis to GDS took 63 minutes and the ECO 2 stage
-39 minutes; in run 37 each level's sign-off run took 20 to 21 minutes on six
-threads. In run 34 (release 1.1) the ECO 1 stage took 34 minutes, and the
+files. In run 40, from synthesis to GDS took 69 minutes, the ECO 1 and ECO 2
+stages 45 and 38 minutes, and each level's sign-off run 22 to 23 minutes on
+six threads. In run 34 (release 1.1) the ECO 1 stage took 34 minutes, and the
 kit's extra DRC rules on eight threads 2 hours 25 minutes, whose longest
 part (latch-up rules LU.c and LU.c1) runs on one thread, beside the
 project's checks and views on ECO 1 (44 minutes); that `make signoff` ran 4
-hours 27 minutes. With ECO 2's stage and sign-off and its checks beside the
-extra rules, `make signoff` should take about 5 hours; it has not been run
-whole at release 1.2. With two threads or fewer the sign-off command runs
+hours 27 minutes. Run 40's `make signoff` (release 1.3) took 4 hours 50 minutes, most of
+it the extra rules after the ECO 2 stage. With two threads or fewer the sign-off command runs
 the extra rules as one part on one thread, which had not ended after 3
 hours 35 minutes (run 29).
 
