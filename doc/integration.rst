@@ -215,8 +215,8 @@ word taken then belongs to the packet that the reset cuts.
 
 The reset outcomes for packets in flight are in the interface description
 (Greylock-DBE interface, section Resets). A telemetry packet cut by a reset
-ends with abort words, unless the other domain is reset too before they are
-taken, which counts as both together. In shift and capture,
+ends with abort words, also when the other domain is reset after ``cmd_ready``
+has risen again and before they are taken. In shift and capture,
 ``test_mode`` bypasses the synchronizers and the tester drives both resets
 directly. The tester changes them only with ``core_clk`` held.
 

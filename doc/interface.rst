@@ -302,8 +302,10 @@ after both resets end                                    ``cmd_ready`` rises onc
 Words and commands discarded at a reset are not counted. When both domains
 are reset together, the block starts as from power-up and a telemetry packet
 partly sent ends without an abort word. Resets that overlap in time count as
-both together, and so does a reset of the other domain that comes before the
-abort words have been taken (Greylock-DBE specification, section Resets).
+both together. A reset asserted after the other has ended and ``cmd_ready``
+has risen again does not overlap it, so a packet that is still partly sent
+then ends with its abort words, even when those called for by the earlier
+reset have not been taken yet.
 
 Gaps
 ~~~~

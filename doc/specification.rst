@@ -17,7 +17,7 @@ also carries all configuration in.
 This document is the plan made exact. The ports, registers and packets that a
 user sees are tabulated in the interface description (Greylock-DBE interface,
 all sections). Release 1.1 adds calibration dumps as an ECO on release 1.0
-(section ECO 1: calibration dumps), and release 1.3 sets the link side's
+(section ECO 1: calibration dumps), and release 1.4 sets the link side's
 behaviour at a reset as a second ECO on release 1.1 (section ECO 2: the link
 side at a reset). The reference for the unscramble stage is
 "A 1.5GS/s 4096-Point Digital Spectrum Analyzer for Space-Borne
@@ -429,8 +429,7 @@ resets both halves of both crossings:
   partly sent is ended by abort words as section Telemetry describes. When
   both domains are reset together, the block starts as from power-up and a
   packet partly sent is cut without an abort word. Resets that overlap in
-  time count as both together, and so does a reset of the second domain
-  that comes before the abort words called for by the first have been taken.
+  time count as both together.
 * ``cmd_ready`` and ``tlm_valid`` fall when either reset is asserted, and stay
   low until both domains are out of reset and both crossings are empty, so no
   word moves in either direction in that time. Their registers take the link
@@ -920,20 +919,28 @@ the core publishes meanwhile. The framer knows the first abort word by the
 flags: a word without ``tlm_last`` is offered while they say that the next
 word is the packet's last, which happens for no other word.
 
-===================================================  ======================  ============================================
-Register                                             Clock                   Change
-===================================================  ======================  ============================================
-``u_link_bridge/u_command_fifo`` ``cmd_ready``       ``link_clk``            also reset by the link side's copy of the
-                                                                             core reset
-``u_link_bridge/u_telemetry_link`` ``tlm_valid``     ``link_clk``            the same, and cleared through
-                                                                             ``link_block`` rather than ``link_clear``
-``u_link_bridge/u_telemetry_link``                   ``link_clk``            new: the packet's next word is its last,
-``one_left_since_link_reset``                                                cleared by the link reset
-``u_link_bridge/u_telemetry_link``                   ``link_clk``            new: the same, cleared by the core reset
-``one_left_since_core_reset``
-``u_link_bridge/u_telemetry_link`` ``read_pointer``  ``link_clk``            holds while the first abort word is offered
-and ``in_flight``
-===================================================  ======================  ============================================
+Each pair of flags is cleared by its own domain's reset. In every cycle
+without a take it takes the OR of itself and the other pair, so the pair that
+a reset cleared holds the other pair's value again at the first link edge
+after that reset ends. That edge comes before ``cmd_ready`` can rise, because
+``link_block`` holds it low until both crossings are empty. A reset of the
+other domain that comes later, while the abort words still wait, then leaves
+one pair that calls for them, and they are offered again after that reset.
+
+======================================================================  ============  ============================================
+Register in ``u_link_bridge``                                           Clock         Change
+======================================================================  ============  ============================================
+``u_command_fifo/cmd_ready``                                            ``link_clk``  also reset by the link side's copy of the
+                                                                                      core reset
+``u_telemetry_link/tlm_valid``                                          ``link_clk``  the same, and cleared through
+                                                                                      ``link_block`` rather than ``link_clear``
+``u_telemetry_link/open_since_link_reset``, ``open_since_core_reset``   ``link_clk``  restored from the other domain's flag in a
+                                                                                      cycle without a take
+``u_telemetry_link/one_left_since_link_reset``                          ``link_clk``  new: the packet's next word is its last,
+                                                                                      cleared by the link reset, restored as above
+``u_telemetry_link/one_left_since_core_reset``                          ``link_clk``  new: the same, cleared by the core reset
+``u_telemetry_link/read_pointer``, ``in_flight``                        ``link_clk``  hold while the first abort word is offered
+======================================================================  ============  ============================================
 
 The patches are in ``eco/eco2/``, and make applies them to a copy of ECO 1's
 patched sources. The ECO 2 stage takes the steps of the ECO 1 stage (section
@@ -943,8 +950,14 @@ so each hangs on the nearest leaf of the link branch below the link clock
 multiplexer and joins a chain of group 3 between two link flops. ECO 2 is
 signed off as its own level, ``greylock_dbe_eco2``, with the block's limits
 unchanged and a ``[frozen]`` table against ECO 1's final database. Its
-checks include a proof on the framer alone (``make eco2-link-abort``) that
-the second abort word directly follows the first. The proof assumes the
-interface's minimum reset width, ``link_block`` within three link edges of
-a reset, and read data other than the abort word, and it leaves out a reset
-of each domain before the second abort word is taken.
+checks include a proof on the framer alone (``make eco2-link-abort``). It
+shows that every word taken of a packet cut by a reset is an abort word, up
+to the one with ``tlm_last``, and that the second abort word directly follows
+the first. The proof assumes the interface's minimum reset width,
+``link_block`` within three link edges of a reset, and read data other than
+the abort word. It counts two resets as overlapping when the second is
+asserted before the crossing block of the first has ended, the edge at which
+``cmd_ready`` rises again, and it leaves out only packets cut by resets of
+both domains that overlap. It does not count words against the header's
+length, so only the testbench shows that a cut packet's ``tlm_last`` never
+comes where its length ends.

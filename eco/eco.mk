@@ -165,9 +165,13 @@ eco-xcheck: eco-sources
 	vvp -n $(ECO_BUILD)/xcheck/xcheck.vvp | tee $(ECO_BUILD)/xcheck/run.log | grep XCHECK
 	@grep -q "^XCHECK PASS" $(ECO_BUILD)/xcheck/run.log
 
-# Proof that the second abort word directly follows the first (ECO 2), and
-# its run on a copy without the read hold, which must fail on a counterexample
+# Proof that a cut packet ends with its abort words (ECO 2), and its runs on
+# copies with each fault of tests/faults/abort_*.patch, which must fail on a
+# counterexample: without the read hold, the second abort word can come late,
+# and without the restored flags, a later reset of the other domain removes
+# the abort words
 ECO_LINK_ABORT := $(ECO_BUILD)/link_abort
+ECO_LINK_ABORT_FAULTS := abort_read abort_restore
 
 .PHONY: eco-link-abort eco-link-abort-selftest
 
@@ -175,15 +179,16 @@ eco-link-abort: eco-sources
 	tests/formal/link_abort.sh $(ECO_SRC)/rtl $(ECO_LINK_ABORT)/proof
 
 eco-link-abort-selftest: eco-sources
-	rm -rf $(ECO_LINK_ABORT)/fault
-	mkdir -p $(ECO_LINK_ABORT)/fault
-	cp -r $(ECO_SRC)/rtl $(ECO_LINK_ABORT)/fault/
-	patch --quiet -p1 -d $(ECO_LINK_ABORT)/fault < tests/faults/abort_read.patch
-	tests/formal/link_abort.sh $(ECO_LINK_ABORT)/fault/rtl $(ECO_LINK_ABORT)/fault/work \
-	    > $(ECO_LINK_ABORT)/fault/run.log 2>&1; tail -n 1 $(ECO_LINK_ABORT)/fault/run.log
-	@grep -q "^LINK ABORT PROOF FAIL: prove FAIL, trace" $(ECO_LINK_ABORT)/fault/run.log \
-	    || { echo "$(ECO_LEVEL): the proof did not fail on a counterexample without the read hold"; exit 1; }
-	@echo "$(ECO_LEVEL): the proof fails without the read hold, as it must"
+	@for fault in $(ECO_LINK_ABORT_FAULTS); do \
+	    folder=$(ECO_LINK_ABORT)/fault_$$fault; \
+	    rm -rf $$folder; mkdir -p $$folder; cp -r $(ECO_SRC)/rtl $$folder/; \
+	    patch --quiet -p1 -d $$folder < tests/faults/$$fault.patch || exit 1; \
+	    tests/formal/link_abort.sh $$folder/rtl $$folder/work > $$folder/run.log 2>&1; \
+	    echo "$$fault: $$(tail -n 1 $$folder/run.log)"; \
+	    grep -q "^LINK ABORT PROOF FAIL: prove FAIL, trace" $$folder/run.log \
+	        || { echo "$(ECO_LEVEL): the proof did not fail on a counterexample with $$fault"; exit 1; }; \
+	done
+	@echo "$(ECO_LEVEL): the proof fails with each fault, as it must"
 
 # Shift flush through the level's chains on its final netlist
 eco-scan-shift: $(ECO_FINAL_ODB)

@@ -10,7 +10,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  READY_LOW = 0
  READY_HIGH = 1
-@@ -304,6 +306,30 @@
+@@ -304,6 +306,39 @@
          """
          self.op(OP_FORM_CHECK, arrivals, dropped)
  
@@ -25,33 +25,43 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +        self.op(OP_PHASE_RESET, (before << 12) | after,
 +                (hold_ns << 16) | phase_ps)
 +
-+    def cut_reset(self, link, taken, hold_ns, hold_ready=False):
++    def cut_reset(self, link, taken, hold_ns, hold_ready=False, gap=0,
++                  second_ns=0):
 +        """Pulse one reset once taken words of the waiting packet are sent.
 +
 +        With hold_ready, tlm_ready stays low after the pulse until the script
-+        raises it.
++        raises it. A nonzero gap also pulses the other domain's reset for
++        second_ns, gap link cycles after the first abort word is offered and
++        cmd_ready has risen again, so the two resets do not overlap.
 +        """
-+        self.op(OP_CUT_RESET, (int(link) << 23) | (int(hold_ready) << 22) | taken,
-+                hold_ns)
-+        if link:
-+            self.block.link_reset()
-+        else:
-+            self.block.core_reset()
++        if gap and not (hold_ready and 0 < gap < 64 and second_ns < 65536):
++            raise ValueError("%s: second cut reset needs hold_ready, a gap of "
++                             "1 to 63 link cycles and a hold below 65,536 ns"
++                             % self.name)
++        self.op(OP_CUT_RESET, (int(link) << 23) | (int(hold_ready) << 22)
++                | (gap << 16) | taken, (second_ns << 16) | hold_ns)
++        order = (link, not link) if gap else (link,)
++        for on_link in order:
++            if on_link:
++                self.block.link_reset()
++            else:
++                self.block.core_reset()
 +
      def post_partial(self, words, count):
          """Send the first words of a packet and leave it open."""
          offset = self._store(words, last=False)
-@@ -1037,7 +1063,8 @@
+@@ -1037,7 +1072,9 @@
  
  def case_link_reset(depth):
      case = Case("link_reset", "link reset while running with an empty "
 -                "command FIFO", depth, seed=10)
-+                "command FIFO, then packets cut by each reset alone and core "
-+                "resets at ten phases of link_clk", depth, seed=10)
++                "command FIFO, then packets cut by each reset alone and by "
++                "one reset after the other, and core resets at ten phases of "
++                "link_clk", depth, seed=10)
      case.prologue(frames=8)
      stream = Stream(*case.noise(dump_end(4, 8) + 1500, sigma=30.0))
  
-@@ -1064,7 +1091,12 @@
+@@ -1064,7 +1101,12 @@
      case.text("link reset with test_mode raised while it is held")
      case.link_reset(at=case.now, hold_link_cycles=60, test_mode=True)
      case.idle(400)
@@ -65,7 +75,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      return case
  
  
-@@ -1366,6 +1398,79 @@
+@@ -1366,6 +1408,102 @@
      return case
  
  
@@ -78,7 +88,8 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +
 +
 +def cut_packets(case):
-+    """Cut a status packet by each reset alone, with one and two words left."""
++    """Cut a status packet by each reset alone, with one and two words left,
++    and by each reset followed by the other's while the abort word waits."""
 +    lost = 0
 +    for link, left, hold_ns in ((True, 1, 120), (True, 2, 200),
 +                                (False, 1, 100), (False, 2, 240)):
@@ -116,6 +127,28 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +        case.tlm_ready(READY_HIGH)
 +        case.idle(300)
 +
++    # Reset the other domain while the first abort word waits, then publish a
++    # new packet. Each pair holds one core reset, which starts a new epoch
++    # before any packet can go missing, so no drop slack is added.
++    for link, left, hold_ns, gap, second_ns in ((False, 1, 100, 5, 220),
++                                                 (False, 5, 260, 30, 80),
++                                                 (True, 1, 140, 55, 280),
++                                                 (True, 5, 200, 17, 120)):
++        first, second = ("link", "core") if link else ("core", "link")
++        case.text("%s reset with %d of the status packet's words left, then "
++                  "a %s reset %d link cycles after the abort word is offered"
++                  % (first, left, second, gap))
++        case.tlm_ready(READY_LOW)
++        case.status()
++        case.settle(300)
++        case.cut_reset(link, STATUS_WORDS - left, hold_ns, hold_ready=True,
++                       gap=gap, second_ns=second_ns)
++        case.idle(600 + int(gap * gm.LINK_WORD_CYCLES))
++        case.status()
++        case.settle(300)
++        case.tlm_ready(READY_HIGH)
++        case.idle(300)
++
 +
 +def reset_phases(case):
 +    """Offer command words back to back across core_rst_n at ten phases."""
@@ -145,7 +178,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  CASES = [
      case_workload,
      case_tones,
-@@ -1389,7 +1494,10 @@
+@@ -1389,7 +1527,10 @@
          epilog="ECO 1's cases are written from the project root, once make "
                 "eco1-sources has made the patched copy, by: python3 "
                 "build/greylock_dbe_eco1/src/model/make_cases.py --depth 9 "

@@ -76,7 +76,7 @@ diff -ruN a/rtl/link_bridge.sv b/rtl/link_bridge.sv
 diff -ruN a/rtl/telemetry_link.sv b/rtl/telemetry_link.sv
 --- a/rtl/telemetry_link.sv
 +++ b/rtl/telemetry_link.sv
-@@ -44,31 +44,63 @@
+@@ -44,31 +44,66 @@
  
    logic        open_since_link_reset;
    logic        open_since_core_reset;
@@ -93,9 +93,12 @@ diff -ruN a/rtl/telemetry_link.sv b/rtl/telemetry_link.sv
 -  // flags record the same thing, and each one survives the other domain's reset.
 +  // A packet partly sent when either domain resets is ended by an abort word. Each pair of
 +  // flags records whether a packet is open and whether its next word is its last; the two
-+  // pairs record the same thing, and each survives the other domain's reset. The word after
-+  // the one taken is the skid word, else the arriving word, else the next word read, which
-+  // ends the packet when one word of it remains to be read.
++  // pairs record the same thing, and each survives the other domain's reset. Outside a take
++  // each flag is set when its partner in the other pair is set, so a pair cleared by its own
++  // reset is restored at the first link edge after that reset ends, before cmd_ready can
++  // rise again, and a later reset of the other domain still finds a pair that calls for the
++  // abort words. The word after the one taken is the skid word, else the arriving word, else
++  // the next word read, which ends the packet when one word of it remains to be read.
 +  assign next_is_last = skid_valid ? skid_last : in_flight ? arrival_last : (remaining == 8'd1);
 +
    always_ff @(posedge link_clk or negedge link_rst_n) begin
@@ -104,9 +107,9 @@ diff -ruN a/rtl/telemetry_link.sv b/rtl/telemetry_link.sv
 +    if (!link_rst_n) begin
 +      open_since_link_reset     <= 1'b0;
 +      one_left_since_link_reset <= 1'b0;
-+    end else if (take) begin
-+      open_since_link_reset     <= ~tlm_last;
-+      one_left_since_link_reset <= ~tlm_last & next_is_last;
++    end else begin
++      if (take | open_since_core_reset) open_since_link_reset <= ~(take & tlm_last);
++      if (take | one_left_since_core_reset) one_left_since_link_reset <= ~take | (~tlm_last & next_is_last);
 +    end
    end
  
@@ -116,9 +119,9 @@ diff -ruN a/rtl/telemetry_link.sv b/rtl/telemetry_link.sv
 +    if (!core_reset_n) begin
 +      open_since_core_reset     <= 1'b0;
 +      one_left_since_core_reset <= 1'b0;
-+    end else if (take) begin
-+      open_since_core_reset     <= ~tlm_last;
-+      one_left_since_core_reset <= ~tlm_last & next_is_last;
++    end else begin
++      if (take | open_since_link_reset) open_since_core_reset <= ~(take & tlm_last);
++      if (take | one_left_since_link_reset) one_left_since_core_reset <= ~take | (~tlm_last & next_is_last);
 +    end
    end
  
@@ -148,7 +151,7 @@ diff -ruN a/rtl/telemetry_link.sv b/rtl/telemetry_link.sv
    assign buffer_read_address = read_pointer[7:0];
  
    always_ff @(posedge link_clk or negedge link_rst_n) begin
-@@ -129,7 +161,7 @@
+@@ -129,7 +164,7 @@
        output_last = arrival_last;
      end else begin
        output_data = ABORT_WORD;
@@ -157,7 +160,7 @@ diff -ruN a/rtl/telemetry_link.sv b/rtl/telemetry_link.sv
      end
    end
  
-@@ -150,9 +182,13 @@
+@@ -150,9 +185,13 @@
      end
    end
  

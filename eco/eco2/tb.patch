@@ -36,7 +36,7 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
    localparam int COMMAND_WORDS = 1 << 14;
    localparam int PACKET_WORDS = 1 << 15;
 -  localparam int EPOCHS = 4;
-+  localparam int EPOCHS = 16;
++  localparam int EPOCHS = 32;
    localparam int POSTS = 1024;
    localparam int DUMPS = 4096;
  
@@ -133,7 +133,22 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
    // Receive one telemetry word
    function automatic void receive(logic [31:0] word, logic last);
      logic [31:0] wanted;
-@@ -448,18 +484,48 @@
+@@ -408,6 +444,14 @@
+     int length;
+     int number;
+ 
++    // Take a word that comes where a cut packet's abort word belongs as the next packet's
++    // header, so that one missing abort word gives one error
++    if (rx_in_packet && rx_cut_required && word != ABORT_WORD && !rx_abort_open) begin
++      fail($sformatf("packet seq %0d, cut by a reset, not ended by an abort word (got %08h)",
++                     rx_sequence, word));
++      rx_in_packet = 1'b0;
++    end
++
+     if (!rx_in_packet) begin
+       if (word == ABORT_WORD) begin
+         fail("abort word outside a cut packet");
+@@ -448,23 +492,47 @@
        rx_mismatches = 0;
        rx_cut_allowed = 1'b0;
        rx_cut_required = 1'b0;
@@ -176,19 +191,21 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
 +    if (rx_abort_open) begin
 +      fail($sformatf("packet seq %0d: the abort word without tlm_last is followed by %08h (tlm_last %0d)",
 +                     rx_sequence, word, last));
-+      rx_in_packet = 1'b0;
-+      return;
-+    end
-+    if (word == ABORT_WORD && last && rx_index + 1 < rx_length) begin
-+      fail($sformatf("abort word ends packet seq %0d after %0d of %0d words, but no reset cut it",
-+                     rx_sequence, rx_index, rx_length));
        rx_in_packet = 1'b0;
 -      packets_cut++;
 -      last_sequence[rx_epoch] = rx_sequence;
        return;
      end
-     if (rx_cut_required) begin
-@@ -569,13 +635,14 @@
+-    if (rx_cut_required) begin
+-      fail($sformatf("packet seq %0d, cut by a reset, not ended by an abort word (got %08h)",
+-                     rx_sequence, word));
++    if (word == ABORT_WORD && last && rx_index + 1 < rx_length) begin
++      fail($sformatf("abort word ends packet seq %0d after %0d of %0d words, but no reset cut it",
++                     rx_sequence, rx_index, rx_length));
+       rx_in_packet = 1'b0;
+       return;
+     end
+@@ -569,13 +637,14 @@
        $display("bench: [%0d] out of reset", cycle);
      end
  
@@ -207,7 +224,7 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
        end
        if ((link_rst_n && link_rst_seen) || (core_rst_n && core_rst_seen)) begin
          if (cmd_ready || tlm_valid) begin
-@@ -592,6 +659,7 @@
+@@ -592,6 +661,7 @@
          if (core_rst_n && core_rst_seen && monitor_on && core_reset_done > 0) begin
            epoch++;
            if (epoch >= EPOCHS) fail("too many core resets");
@@ -215,7 +232,7 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
          end
        end
      end
-@@ -614,6 +682,7 @@
+@@ -614,6 +684,7 @@
        if (tlm_valid && tlm_ready) begin
          receive(tlm_data, tlm_last);
          rx_taken++;
@@ -223,7 +240,7 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
        end
        previous_pending = tlm_valid && !tlm_ready;
        previous_data = tlm_data;
-@@ -633,6 +702,7 @@
+@@ -633,6 +704,7 @@
      end else begin
        if (cmd_valid && cmd_ready && sender_busy) begin
          sender_accepted++;
@@ -231,7 +248,7 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
          if (form_mode) form_request_taken();
          if (sender_accepted == sender_count) begin
            sender_busy = 1'b0;
-@@ -643,6 +713,13 @@
+@@ -643,6 +715,13 @@
          if (core_release_done != core_release_requests) begin
            start_packet(core_release_offset, core_release_count, 1'b0, 1'b0);
            core_release_done++;
@@ -245,7 +262,7 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
          end else if (post_read != post_write && sender_wait > 0) begin
            sender_wait--;
          end else if (post_read != post_write) begin
-@@ -731,6 +808,7 @@
+@@ -731,6 +810,7 @@
      case (ready_mode)
        0: tlm_ready <= #(LINK_DRIVE_NS) 1'b0;
        1: tlm_ready <= #(LINK_DRIVE_NS) 1'b1;
@@ -253,7 +270,7 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
        default: tlm_ready <= #(LINK_DRIVE_NS) ready_lfsr[1:0] != 2'b00;
      endcase
    end
-@@ -764,6 +842,96 @@
+@@ -764,6 +844,124 @@
      if (core_release_valid) core_release_requests++;
    endtask
  
@@ -290,16 +307,41 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
 +  // Reset pulse on a telemetry packet held after a set number of its words. tlm_ready takes
 +  // exactly those words, then stays low through the pulse. With cut_hold_ready it stays low
 +  // after the pulse too, until the script raises it, so the first abort word waits at the port.
++  // With cut_gap set, the other domain's reset is pulsed cut_gap link cycles after that word
++  // and cmd_ready are seen, for cut_second_ns. The two resets do not overlap, so the abort
++  // words must still come ahead of any later packet.
 +  bit     cut_link = 1'b0;
 +  bit     cut_hold_ready = 1'b0;
 +  int     cut_taken = 0;
 +  int     cut_hold_ns = 0;
++  int     cut_gap = 0;
++  int     cut_second_ns = 0;
++
++  // Pulse one reset, each domain at its own phase of the link cycle
++  task automatic cut_pulse(bit on_link, int hold_ns, string note);
++    @(posedge link_clk);
++    #(on_link ? 13.5 : 6.5);
++    $display("bench: [%0d] %s reset for %0d ns, %s", cycle, on_link ? "link" : "core", hold_ns, note);
++    if (on_link) link_rst_n = 1'b0;
++    else core_rst_n = 1'b0;
++    #(hold_ns);
++    if (on_link) begin
++      link_rst_n = 1'b1;
++    end else begin
++      core_rst_n = 1'b1;
++      core_reset_done++;
++    end
++  endtask
 +
 +  task automatic cut_reset_task();
 +    bit on_link = cut_link;
 +    bit hold_ready = cut_hold_ready;
 +    int taken = cut_taken;
 +    int hold_ns = cut_hold_ns;
++    int gap = cut_gap;
++    int second_ns = cut_second_ns;
++    bit one_left;
++    string abort_kind;
 +    int wait_cycles;
 +    ready_budget = taken;
 +    ready_mode = READY_BUDGET;
@@ -311,46 +353,49 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
 +      fail($sformatf("%0d words of a packet should be taken before the reset pulse, %0d were",
 +                     taken, rx_in_packet ? rx_index + 1 : 0));
 +    end
-+    // Fire part-way into a link cycle, at a different phase for each reset
-+    @(posedge link_clk);
-+    #(on_link ? 13.5 : 6.5);
-+    $display("bench: [%0d] %s reset for %0d ns, %0d of the %0d words of packet seq %0d taken", cycle,
-+             on_link ? "link" : "core", hold_ns, rx_index + 1, rx_length + 1, rx_sequence);
-+    if (on_link) link_rst_n = 1'b0;
-+    else core_rst_n = 1'b0;
-+    #(hold_ns);
-+    if (on_link) begin
-+      link_rst_n = 1'b1;
-+    end else begin
-+      core_rst_n = 1'b1;
-+      core_reset_done++;
-+    end
++    one_left = rx_index + 1 == rx_length;
++    abort_kind = one_left ? "without" : "with";
++    cut_pulse(on_link, hold_ns, $sformatf("%0d of the %0d words of packet seq %0d taken", rx_index + 1,
++                                          rx_length + 1, rx_sequence));
 +    if (!hold_ready) begin
 +      repeat (4) @(posedge link_clk);
 +      ready_mode = 1;
 +      return;
 +    end
 +
-+    // Hold tlm_ready low and see the abort word without tlm_last offered
++    // Hold tlm_ready low and see the first abort word offered
 +    ready_mode = 0;
 +    wait_cycles = 0;
 +    do begin
 +      @(posedge link_clk);
 +      #1;
 +      wait_cycles++;
-+    end while (!tlm_valid && wait_cycles < 200);
-+    if (!tlm_valid || tlm_data != ABORT_WORD || tlm_last) begin
-+      fail($sformatf("after the reset the link offers %08h (tlm_valid %0d, tlm_last %0d), not an abort word without tlm_last",
-+                     tlm_data, tlm_valid, tlm_last));
++    end while (!(tlm_valid && (gap == 0 || cmd_ready)) && wait_cycles < 200);
++    if (!tlm_valid || tlm_data != ABORT_WORD || tlm_last == one_left) begin
++      fail($sformatf("after the reset the link offers %08h (tlm_valid %0d, tlm_last %0d), not an abort word %s tlm_last",
++                     tlm_data, tlm_valid, tlm_last, abort_kind));
 +    end else begin
-+      $display("bench: [%0d] abort word without tlm_last offered, tlm_ready held low", cycle);
++      $display("bench: [%0d] abort word %s tlm_last offered, tlm_ready held low", cycle, abort_kind);
 +    end
++    if (gap == 0) return;
++
++    // Pulse the other domain's reset while that word waits
++    if (!cmd_ready) begin
++      fail($sformatf("cmd_ready still low %0d link cycles after the %s reset, so the %s reset would not be a separate one",
++                     wait_cycles, on_link ? "link" : "core", on_link ? "core" : "link"));
++    end
++    repeat (gap - 1) @(posedge link_clk);
++    if (!tlm_valid || tlm_data != ABORT_WORD) begin
++      fail($sformatf("the abort word was withdrawn before the %s reset (tlm_valid %0d, tlm_data %08h)",
++                     on_link ? "core" : "link", tlm_valid, tlm_data));
++    end
++    cut_pulse(!on_link, second_ns, $sformatf("%0d link cycles after the abort word was offered", gap));
 +  endtask
 +
    // Full-load window. A mark takes effect at the core edge at which the block takes the
    // next sample entry, so a window placed inside a continuous drive starts and ends on
    // whole samples.
-@@ -846,7 +1014,7 @@
+@@ -846,7 +1044,7 @@
      if (link_reset_done != link_reset_requests) fail("a link reset never fired");
      if (rx_in_packet) fail($sformatf("the link went quiet inside packet seq %0d", rx_sequence));
      if (sender_busy || post_read != post_write) fail("command packets were never taken");
@@ -359,7 +404,7 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
      for (int s = 0; s < 256; s++) begin
        if (expected_offset[last_epoch][s] >= 0) begin
          last = s;
-@@ -877,6 +1045,7 @@
+@@ -877,6 +1075,7 @@
      int quiet;
      int length;
      int repeats;
@@ -367,7 +412,7 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
  
      // Assert both resets before the first clock edge. They fall rather than start low, so
      // that the asynchronous resets act on a random start at once.
-@@ -893,8 +1062,11 @@
+@@ -893,8 +1092,11 @@
        $finish;
      end
  
@@ -381,7 +426,7 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
      $readmemh({path, "/script.hex"}, script);
      $readmemh({path, "/samples.hex"}, samples);
      $readmemh({path, "/commands.hex"}, commands);
-@@ -1002,6 +1174,26 @@
+@@ -1002,6 +1204,28 @@
            form_expected = b;
            form_checks++;
          end
@@ -398,9 +443,11 @@ diff -ruN a/tb/greylock_dbe_tb.sv b/tb/greylock_dbe_tb.sv
 +        OP_CUT_RESET: begin
 +          cut_link = a[23];
 +          cut_hold_ready = a[22];
++          cut_gap = (a >> 16) & 6'h3F;
 +          cut_taken = a & 16'hFFFF;
-+          cut_hold_ns = b;
-+          if (!cut_link) core_reset_requests++;
++          cut_hold_ns = b & 16'hFFFF;
++          cut_second_ns = b >> 16;
++          if (!cut_link || cut_gap != 0) core_reset_requests++;
 +          fork
 +            cut_reset_task();
 +          join_none

@@ -57,9 +57,17 @@ module link_abort_check (
   logic        crossing_owed_now;
   logic [1:0]  block_wait = 2'd0;
   logic        abort_pending = 1'b0;
-  logic        link_reset_seen = 1'b0;
-  logic        core_reset_seen = 1'b0;
-  logic        both_resets_seen;
+  logic        episode_end;
+  logic        link_reset_in_episode = 1'b0;
+  logic        core_reset_in_episode = 1'b0;
+  logic        overlap_now;
+  logic        host_open = 1'b0;
+  logic        cut = 1'b0;
+  logic        cut_now;
+  logic        excused = 1'b0;
+  logic        cut_link_reset = 1'b0;
+  logic        cut_core_reset = 1'b0;
+  logic        cut_reset_apart = 1'b0;
 
   assign take = tlm_valid & tlm_ready;
 
@@ -84,32 +92,54 @@ module link_abort_check (
     else if (core_low_cycles != 3'd4) core_low_cycles <= core_low_cycles + 3'd1;
   end
 
-  // Track each reset until the crossing block it causes has ended
+  // Track each reset until the crossing block it causes has ended. cmd_ready rises at the
+  // edge that ends the block, so a reset asserted after that edge follows the earlier one
+  // and a reset asserted before it overlaps it.
   assign crossing_owed_now = crossing_owed | ~link_rst_n | ~core_reset_n;
+  assign episode_end       = previous_block & ~link_block & link_rst_n & core_reset_n;
 
   always_ff @(posedge link_clk) begin
-    crossing_owed <= crossing_owed_now & ~(previous_block & ~link_block & link_rst_n & core_reset_n);
+    crossing_owed <= crossing_owed_now & ~episode_end;
 
     if (!crossing_owed_now || link_block) block_wait <= 2'd0;
     else if (block_wait != 2'd3) block_wait <= block_wait + 2'd1;
+
+    link_reset_in_episode <= (link_reset_in_episode | ~link_rst_n) & ~episode_end;
+    core_reset_in_episode <= (core_reset_in_episode | ~core_reset_n) & ~episode_end;
+  end
+
+  assign overlap_now = (link_reset_in_episode | ~link_rst_n) & (core_reset_in_episode | ~core_reset_n);
+
+  // Follow the host's packet from its first word to the word with tlm_last
+  always_ff @(posedge link_clk) begin
+    if (take) host_open <= ~tlm_last;
+  end
+
+  // Mark a packet cut when either reset comes while it is open. Only resets of both domains
+  // that overlap may end it without abort words (Greylock-DBE interface, section Resets).
+  assign cut_now = cut | (host_open & (~link_rst_n | ~core_reset_n));
+
+  always_ff @(posedge link_clk) begin
+    if (take && tlm_last) begin
+      cut             <= 1'b0;
+      excused         <= 1'b0;
+      cut_link_reset  <= 1'b0;
+      cut_core_reset  <= 1'b0;
+      cut_reset_apart <= 1'b0;
+    end else begin
+      cut             <= cut_now;
+      excused         <= excused | (cut_now & overlap_now);
+      cut_link_reset  <= cut_link_reset | (cut_now & ~link_rst_n);
+      cut_core_reset  <= cut_core_reset | (cut_now & ~core_reset_n);
+      cut_reset_apart <= cut_reset_apart |
+                         (cut_now & ((cut_link_reset & ~core_reset_n) | (cut_core_reset & ~link_rst_n)));
+    end
   end
 
   // Follow an abort word without tlm_last until the next word is taken
   always_ff @(posedge link_clk) begin
-    if (take) begin
-      abort_pending   <= (tlm_data == ABORT_WORD) & ~tlm_last;
-      link_reset_seen <= 1'b0;
-      core_reset_seen <= 1'b0;
-    end else begin
-      link_reset_seen <= link_reset_seen | ~link_rst_n;
-      core_reset_seen <= core_reset_seen | ~core_reset_n;
-    end
+    if (take) abort_pending <= (tlm_data == ABORT_WORD) & ~tlm_last;
   end
-
-  // Both domains reset before the second abort word is taken count as reset together, even
-  // one after the other, and the packet is then cut without it (Greylock-DBE specification,
-  // section Resets). Each flag copy survives only the other domain's reset.
-  assign both_resets_seen = link_reset_seen & core_reset_seen;
 
   // Start in both resets, as at power-up
   always_comb begin
@@ -153,17 +183,21 @@ module link_abort_check (
     end
   end
 
-  // Check the second abort word (Greylock-DBE interface, section Resets)
+  // Check the words of a cut packet: abort words only, and the second abort word straight
+  // after the first (Greylock-DBE interface, section Resets)
   always_comb begin
-    if (abort_pending && take && !both_resets_seen) begin
+    if (cut && take && !excused) assert (tlm_data == ABORT_WORD);
+    if (abort_pending && take && !excused) begin
       assert (tlm_data == ABORT_WORD);
       assert (tlm_last);
     end
   end
 
-  // Reach the checked take
+  // Reach the second abort word, and an abort word after resets of both domains one after
+  // the other
   always_comb begin
-    cover (abort_pending && take && !both_resets_seen);
+    cover (abort_pending && take && !excused);
+    cover (cut_reset_apart && take && !excused && tlm_last);
   end
 
   // Check that an offered word is held (Greylock-DBE interface, section Ports). A block in the
