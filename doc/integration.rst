@@ -205,9 +205,10 @@ both together                 The block starts as from power-up.
 From the assertion of either reset pin, ``cmd_ready`` and ``tlm_valid`` are low
 and no word moves in either direction. Both fall asynchronously, through the
 clears of the reset synchronizers and then of their own registers. At the
-slow corner they fall 7.4 ns after ``core_rst_n`` and 3.2 ns after
+slow corner they fall 7.4 ns after ``core_rst_n`` and 3.3 ns after
 ``link_rst_n`` (2.7 ns and 1.2 ns at the fast corner), with 20 fF on each
-port (``make reset-to-ports``, run 39). Because each reset is asynchronous to ``link_clk``, a ``link_clk`` edge
+port (``make reset-to-ports``, run 41). Because each reset is asynchronous
+to ``link_clk``, a ``link_clk`` edge
 that comes within that time of the fall can still see either output high and
 move one word. Treat such a word as one that moved before the reset. A command
 word taken then is discarded with the command FIFO's contents, and a telemetry
@@ -430,15 +431,17 @@ Open items
 
 Release 1.0 is signed off: run 19 gives SIGNOFF PASS on run 18's layout,
 and runs 26, 37 and 40 again on rebuilds. Release 1.1 (ECO 1) is signed off
-by run 28 on run 27's layout and by runs 37 and 40 on rebuilds. Release 1.3
-(ECO 2) is signed off by run 40, a ``make signoff`` from a clean checkout
-of commit 607ba24, with setup +0.144 ns and hold +0.028 ns over every mode
-and corner. The kit's extra DRC rules, which the sign-off runs leave out as
-at a release, give no marker on the GDS of release 1.0 (run 35), release
-1.1 (runs 31 and 34) and release 1.3 (run 40, 2 hours 18 minutes on eight
-threads); ``make eco2-drc-extra``, ``make eco1-drc-extra`` and ``make
-release-drc-extra`` run them on each
-level's GDS. Release 1.0's sign-off found no short, open or LVS mismatch, with the kit's SRAM macros taken as
+by run 28 on run 27's layout and by runs 37 and 40 on rebuilds. Release 1.4
+(ECO 2) is not signed off. Its layout passes the sign-off run of level
+``greylock_dbe_eco2`` in a working build (run 41, setup +0.143 ns and hold
++0.028 ns over every mode and corner), but the ``make signoff`` from a clean
+checkout that signs off a release at every level has not been run for it.
+Do not take release 1.4 as signed off until that run gives SIGNOFF PASS at
+every level. The kit's extra DRC rules, which the sign-off runs leave out
+as at a release, give no marker on the GDS of release 1.0 (run 35) and
+release 1.1 (runs 31 and 34); ``make eco2-drc-extra``, ``make
+eco1-drc-extra`` and ``make release-drc-extra`` run them on each level's
+GDS. Release 1.0's sign-off found no short, open or LVS mismatch, with the kit's SRAM macros taken as
 black boxes, and met every setup, hold, recovery and removal check in all
 modes at all three corners; the worst hold is +0.010 ns (func, fast
 corner, ``scan_in[12]`` into ``u_band/band_sums[531]``). What stays open is

@@ -352,7 +352,9 @@ takes its place and a second abort word with ``tlm_last`` follows directly,
 before any word of another packet. The link side flags, at each word taken,
 whether a packet is open and whether its next word is its last. It keeps two
 copies of these flags, each cleared by one of the two resets, so that after a
-reset of one domain alone the other copy calls for the abort.
+reset of one domain alone the other copy calls for the abort. A cleared copy
+takes the other's value again once its reset ends, so a later reset of the
+other domain, while the abort words still wait, leaves them called for.
 
 Clocks, resets and modes
 ------------------------

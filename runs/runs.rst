@@ -463,3 +463,14 @@ hold slack over every mode and corner.
      - 54,060
      - 56.2%
      - `run40_make_signoff.rst`
+   * - 41
+     - 0d07ec8, on an ECO 1 layout equal to run 40's
+     - ECO 2 with the restored abort flags: stage to GDS, EQUIVALENCE PASS, SIGNOFF PASS greylock_dbe_eco2 (recorded), project checks on ECO 2, extra DRC rules on its GDS; no clean make signoff
+     - +0.143
+     - 0.00
+     - +0.028
+     - 0
+     - no marker
+     - 54,053
+     - 56.2%
+     - `run41_eco2_restored_flags.rst`

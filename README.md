@@ -8,18 +8,19 @@ accumulates bin powers over 4 to 8,192 frames, flags bins that stand above the
 median of their history, and returns weighted band powers, flag masks and the
 spectrum over a 32-bit valid/ready link that also carries its configuration.
 
-![Routed block of release 1.3 (run 40's layout and picture): macros tan, cell rows grey, TopMetal1 straps (VDD red, VSS blue) with Metal5 macro straps, signal pins green, supply taps black](runs/layout.png)
+![Routed block of release 1.4 (run 41's layout and picture): macros tan, cell rows grey, TopMetal1 straps (VDD red, VSS blue) with Metal5 macro straps, signal pins green, supply taps black](runs/layout.png)
 
-**Release 1.3 is release 1.1 with ECO 2, which sets the link side's
+**Release 1.4 is release 1.1 with ECO 2, which sets the link side's
 behaviour at a reset (specification, section ECO 2: the link side at a
-reset), built as an ECO on release 1.1's final database.** Run 40, one `make
-signoff` from a clean checkout of commit 607ba24, gives `SIGNOFF PASS
-greylock_dbe: 29 passed`, `SIGNOFF PASS greylock_dbe_eco1: 30 passed` and
-`SIGNOFF PASS greylock_dbe_eco2: 30 passed`, every project check passes on
-both ECO levels, and the kit's extra DRC rules give no marker on ECO 2's GDS (drc PASS in 2 h 18 min); `make signoff` returned 0 after 4 h 50 min. The clone lay outside the folder of the
-locked limits, so each level's lock check read "not applicable" there; the
-same `signoff/` files pass it at each level in this repository (run 40's
-record). The commits after 607ba24 change documents and records only.
+reset), built as an ECO on release 1.1's final database. Release 1.4 is not
+signed off.** Its layout (run 41, commit 0d07ec8) gives `SIGNOFF PASS
+greylock_dbe_eco2: 31 passed` in the working build folder, with the lock
+check applied, but the one `make signoff` from a clean checkout of the
+mended commit, which signs off a release at every level, has not been run
+for it. That run took 4 hours 50 minutes for release 1.3 (run 40).
+Release 1.3 (commit 607ba24, signed off by run 40) cut a packet without
+abort words when the other domain was reset while they waited, and is
+replaced by release 1.4.
 
 Release 1.0 (commit b978d1e) and release 1.1 stay signed off and
 buildable: rtl/, tb/, model/, constraints/ and flow/ hold release 1.0, and
@@ -34,110 +35,102 @@ becomes dead, places the new cells in free sites with every other cell
 locked, proves the result equivalent to the resynthesized netlist before
 routing, then repairs with every lower-level cell kept at its place,
 routes, repairs antennas, fills, extracts and streams. ECO 2's stage took
-38 minutes in run 39. ECO 2 builds on ECO 1, so every ECO script and patch
-stays in the build. Release 1.2, with ECO 2 before its read hold, builds
-at commit 680b657; no ECO 3 level exists, and
-`signoff/greylock_dbe_eco3.limits.toml` is the locked file, copied
+32 minutes in run 41. ECO 2 builds on ECO 1, so every ECO script and patch
+stays in the build. Release 1.2 (ECO 2 before its read hold) builds at
+commit 680b657 and release 1.3 at commit 607ba24; no ECO 3 level exists,
+and `signoff/greylock_dbe_eco3.limits.toml` is the locked file, copied
 unchanged.
 
 The testbench drives `dropped_packets` into saturation in the last phase
 of backpressure, at every level. ECO 2's bench judges `cmd_ready` and
 `tlm_valid` at every link edge of a reset and frames telemetry as a host
 does. Its link_reset run cuts status packets by each reset with one and two
-words left, and with one word left again while `tlm_ready` is held low and
-a new status packet is published behind the first abort word. A proof on
-the framer (`make eco2-link-abort`, `tests/formal/`) shows that the second
-abort word directly follows the first. The figures below come from run 40
-unless a row names another run.
+words left, with one word left while `tlm_ready` is held low and a new
+status packet is published behind the first abort word, and by each reset
+followed by the other's while the first abort word waits, with one and five
+words left. A proof on the framer (`make eco2-link-abort`, `tests/formal/`)
+shows that every word taken of a cut packet is an abort word up to the one
+with `tlm_last`, and that the second abort word directly follows the first.
+The ECO 2 figures below come from run 41 and the release 1.0 and 1.1
+figures from run 40, unless a row names another run.
 
 ## Targets and results
 
-| Target | Required | Release 1.3 (ECO 2) | Release 1.1 (ECO 1) | Release 1.0 | Source | State |
+| Target | Required | Release 1.4 (ECO 2) | Release 1.1 (ECO 1) | Release 1.0 | Source | State |
 | --- | --- | --- | --- | --- | --- | --- |
-| dump interval, shortest dump | at most 1,030 core cycles | 1,024 | 1,024 | 1,024 | bench `+test=workload`, run 40 | met |
-| band packet after a dump's last sample | at most 1,200 core cycles | 878 | 878 | 878 | bench `+test=workload`, run 40 | met |
-| bench runs on RTL and on both netlists | all pass | 12 runs (bench 16 of 16); gatesim 24 of 24 | 12 runs (16 of 16); 24 of 24 | 11 runs (15 of 15); 22 of 22 | run 40 | met |
-| reset behaviour of the link side | no word moves from a reset's assertion; a cut packet always reads as cut, and its second abort word comes directly after the first | link_reset passes: ports low at every link edge of each reset; cuts with one and two words left by each reset, and with one word left while `tlm_ready` is held low and a new status packet is published, end with their abort words first; `make eco2-link-abort` proves the second abort word on the framer | fails ECO 2's link_reset (ports high at link edge 1 of a core reset; a cut with one word left reads as whole) | same as release 1.1 | ECO 2's bench and proof, run 40; release 1.2 (commit 680b657) fails the held-ready cuts and the proof (run 39) | met in release 1.3 |
-| mutants caught | 85% of all, 70% in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | run 40 (survivors: see Open) | met |
-| line and branch coverage | 90% each | 100% (1,028 lines), 100% (451 branches) | 100% (1,020), 100% (446) | 100% (1,007), 100% (441) | run 40, three written exclusions at each level | met |
-| ECO proof before routing | every compare point proved | 21,141 points, 783 proved, none undecided | 21,137 points, 700 by z3, none undecided |  | run 40 | met |
-| rtl check (netlist against RTL) | passes | passes; 87 of 29,608 points rest on random runs (see Open) | passes; 86 of 29,602 | passes; 87 of 29,590 | run 40 | met, not a full proof |
-| ECO size: cells added, removed, resized, moved; nets rerouted | ECO 2: at most 180, 75, 20, 0; 600 (run 39's splice). ECO 1: 500, 200, 20, 0; 1,300 (run 21) | 126, 60, 0, 0; 330 | 426, 160, 9, 0; 1,059 |  | run 40 (goals) | met |
-| frozen against the level below | ports, pins, pin order, outline, placement and clock tree kept, except the listed cells | 7 of 7 items against release 1.1; 60 swept cells and 2 clock-tree sinks listed | 7 of 7 against release 1.0; 160 swept cells and 5 sinks |  | run 40 | met |
-| routed setup slack, every mode and corner | at least 0 | +0.144 ns (func, slow corner) | +0.146 ns | +0.142 ns | run 40 | met |
-| routed hold, every mode and corner | at least 0 | +0.028 ns (fast corner) | +0.027 ns (shift and capture, fast) | +0.010 ns (func, fast) | run 40 | met |
-| static IR drop at full-load power, slow corner | at most 1.6% (sign-off) | 0.73% VDD, 0.72% VSS at 148.9 mW | 0.73% at 148.9 mW | 0.73% at 148.8 mW | run 40 | met |
-| static IR drop at 1.25 times full load | at most 2% | 1.40% | 1.40% | 1.39% | `make ir-maps`, run 40; release 1.0 run 18 | met |
-| static IR drop in shift | at most 2% at 1.25 times the worst group's slot current | 0.72% | 0.72% | 0.72% | `make shift-ir`, run 40; release 1.0 run 18 | met |
-| supply current by pin and current density | within the kit's DC limits | 5.5 to 27.8 mA a pin at full load, 34.8 mA at 1.25 times; worst segment 0.903, worst via array 0.369 of its limit | worst segment 0.902, via array 0.369 | not measured | `make supply-current` on run 40's current files | met |
-| macro supply connections | a via on every macro supply pin shape | 1,896 shapes, none without a via; fewest 1 (VDDARRAY! of the 64x64 macros) | same | same (grid of run 26) | `make macro-supply`, run 40; release 1.0 run 26 | met |
-| idle power | at most 15% of full load | 14.31% | 14.31% | 14.24% | `make idle-power`, run 40; release 1.0 run 18 | met |
-| hold buffers | at most 10% of cell area | 2.05% (1,540 buffers) | 2.05% (1,539) | 2.04% (1,532) | `make check-hold`, run 40; release 1.0 run 18 | met |
-| outline | die area 4.0 to 4.2 mm2, 1.4:1 | 2,395.20 by 1,719.90 um, 4.12 mm2, unchanged | same | same | run 40 (goals, frozen) | met |
-| scan | 16 chains, lengths within 5% | 16 chains of 542 to 546 flops; chain 15 holds ECO 2's 2 new flops (545) | 542 to 546; chain 9 holds ECO 1's 4 | 542 or 543 | run 40; release 1.0 run 18 | met |
-| shift simulation on the final netlist | every bit of every chain | passes, 0 wrong bits | passes | passes | `make eco2-scan-shift`, `make eco1-scan-shift` (run 40), `make scan-shift` | met |
-| clock-domain crossings | each listed | 11 of 11 | 11 of 11 | 11 of 11 | run 40 | met |
-| antenna | no net over the ratio | none | none | none | run 40 | met |
-| routing and LVS | no short or open; LVS clean | clean (macros as black boxes) | clean | clean | run 40 | met |
-| DRC, the kit's main rules | clean | no marker (590 rules) | no marker | no marker | run 40 | met |
+| release sign-off | one `make signoff` from a clean checkout gives SIGNOFF PASS at every level with every check applied | not run; SIGNOFF PASS greylock_dbe_eco2 (31 passed) in the working build | SIGNOFF PASS (run 40; again in run 41, 31 passed) | SIGNOFF PASS (run 40; again in run 41) | runs 40 and 41 | open for release 1.4 |
+| dump interval, shortest dump | at most 1,030 core cycles | 1,024 | 1,024 | 1,024 | bench `+test=workload`, runs 41 and 40 | met |
+| band packet after a dump's last sample | at most 1,200 core cycles | 878 | 878 | 878 | bench `+test=workload`, runs 41 and 40 | met |
+| bench runs on RTL and on both netlists | all pass | 12 runs (bench 16 of 16); gatesim 24 of 24 | 12 runs (16 of 16); 24 of 24 | 11 runs (15 of 15); 22 of 22 | runs 41 and 40 | met |
+| reset behaviour of the link side | no word moves from a reset's assertion; a cut packet always reads as cut, and its abort words come before any word of a later packet unless both resets overlap | link_reset passes: ports low at every link edge of each reset; cuts with one and two words left by each reset, with one word left while `tlm_ready` is held low and a new status packet is published, and with one and five words left by each reset followed by the other's while the first abort word waits, end with their abort words first; `make eco2-link-abort` proves the abort words on the framer | fails ECO 2's link_reset (ports high at link edge 1 of a core reset; a cut with one word left reads as whole) | same as release 1.1 | ECO 2's bench and proof, run 41; release 1.3 (commit 607ba24) fails the cuts by two resets one after the other and the proof (run 41) | met in release 1.4 |
+| mutants caught | 85% of all, 70% in control | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | runs 41 and 40 (survivors: see Open) | met |
+| line and branch coverage | 90% each | 100% (1,028 lines), 100% (457 branches) | 100% (1,020), 100% (446) | 100% (1,007), 100% (441) | runs 41 and 40, three written exclusions at each level | met |
+| ECO proof before routing | every compare point proved | 21,141 points, 790 to prove, none undecided | 21,137 points, 700 by z3, none undecided |  | runs 41 and 40 | met |
+| rtl check (netlist against RTL) | passes | passes; 86 of 29,608 points rest on random runs (see Open) | passes; 86 of 29,602 | passes; 87 of 29,590 | runs 41 and 40 | met, not a full proof |
+| ECO size: cells added, removed, resized, moved; nets rerouted | ECO 2: at most 180, 75, 20, 0; 600 (run 39's splice). ECO 1: 500, 200, 20, 0; 1,300 (run 21) | 122, 69, 1, 0; 339 | 426, 160, 9, 0; 1,059 |  | runs 41 and 40 (goals) | met |
+| frozen against the level below | ports, pins, pin order, outline, placement and clock tree kept, except the listed cells | 7 of 7 items against release 1.1; 69 swept cells and 2 clock-tree sinks listed | 7 of 7 against release 1.0; 160 swept cells and 5 sinks |  | runs 41 and 40 | met |
+| routed setup slack, every mode and corner | at least 0 | +0.143 ns (func, slow corner) | +0.146 ns | +0.142 ns | runs 41 and 40 | met |
+| routed hold, every mode and corner | at least 0 | +0.028 ns (shift, fast corner) | +0.027 ns (shift and capture, fast) | +0.010 ns (func, fast) | runs 41 and 40 | met |
+| static IR drop at full-load power, slow corner | at most 1.6% (sign-off) | 0.73% at 148.9 mW | 0.73% at 148.9 mW | 0.73% at 148.8 mW | runs 41 and 40 | met |
+| static IR drop at 1.25 times full load | at most 2% | 1.40% | 1.40% | 1.39% | `make ir-maps`, runs 41 and 40; release 1.0 run 18 | met |
+| static IR drop in shift | at most 2% at 1.25 times the worst group's slot current | 0.72% | 0.72% | 0.72% | `make shift-ir`, runs 41 and 40; release 1.0 run 18 | met |
+| supply current by pin and current density | within the kit's DC limits | 5.5 to 27.8 mA a pin at full load, 34.8 mA at 1.25 times; worst segment 0.903, worst via array 0.369 of its limit | worst segment 0.902, via array 0.369 | not measured | `make supply-current` on the current files of runs 41 and 40 | met |
+| macro supply connections | a via on every macro supply pin shape | 1,896 shapes, none without a via; fewest 1 (VDDARRAY! of the 64x64 macros) | same | same (grid of run 26) | `make macro-supply`, runs 41 and 40; release 1.0 run 26 | met |
+| idle power | at most 15% of full load | 14.31% | 14.31% | 14.24% | `make idle-power`, runs 41 and 40; release 1.0 run 18 | met |
+| hold buffers | at most 10% of cell area | 2.05% (1,540 buffers) | 2.05% (1,539) | 2.04% (1,532) | `make check-hold`, runs 41 and 40; release 1.0 run 18 | met |
+| outline | die area 4.0 to 4.2 mm2, 1.4:1 | 2,395.20 by 1,719.90 um, 4.12 mm2, unchanged | same | same | runs 41 and 40 (goals, frozen) | met |
+| scan | 16 chains, lengths within 5% | 16 chains of 542 to 546 flops; chain 15 holds ECO 2's 2 new flops (545) | 542 to 546; chain 9 holds ECO 1's 4 | 542 or 543 | runs 41 and 40; release 1.0 run 18 | met |
+| shift simulation on the final netlist | every bit of every chain | passes, 0 wrong bits | passes | passes | `make eco2-scan-shift`, `make eco1-scan-shift` (runs 41 and 40), `make scan-shift` | met |
+| clock-domain crossings | each listed | 11 of 11 | 11 of 11 | 11 of 11 | runs 41 and 40 | met |
+| antenna | no net over the ratio | none | none | none | runs 41 and 40 | met |
+| routing and LVS | no short or open; LVS clean | clean (macros as black boxes) | clean | clean | runs 41 and 40 | met |
+| DRC, the kit's main rules | clean | no marker (590 rules) | no marker | no marker | runs 41 and 40 | met |
 | DRC, the kit's extra rules | clean | no marker; drc PASS in 2 h 18 min on eight threads | no marker; drc PASS in 2 h 0 min (run 31) | no marker; drc PASS in 2 h 27 min | runs 40, 31 and 34, 35 | met |
-| electrical limits | slew, capacitance, fanout | no miss at any corner | no miss | no miss | run 40 | met |
+| electrical limits | slew, capacitance, fanout | no miss at any corner | no miss | no miss | runs 41 and 40 | met |
 
 Figures from runs are recorded in `runs/runs.rst`, with a record of each run
 that decided something. `runs/signoff.csv` is written by `signoff run
 --record` and holds the figures of runs 26 (`greylock_dbe`), 28
-(`greylock_dbe_eco1`) and 40 (`greylock_dbe_eco2`); run 40 wrote the first
-two again unchanged. The pictures in `runs/ir/` are written by `make
-ir-maps` on release 1.1's database in run 32 (full load and the worst shift
-group, VDD and VSS), and `runs/layout.png` by `make layout-picture` on
-release 1.3's database in run 40.
+(`greylock_dbe_eco1`) and 41 (`greylock_dbe_eco2`); runs 40 and 41 wrote
+the first two again unchanged. The excerpts in `runs/eco2/` come from run
+41 and `runs/eco1/` from run 40. The pictures in `runs/ir/` are written by
+`make ir-maps` on release 1.1's database in run 32 (full load and the worst
+shift group, VDD and VSS), and `runs/layout.png` by `make layout-picture` on
+release 1.4's database in run 41.
 
-### Closed and open
+### Open
 
-Closed by runs 39 and 40: the read hold in ECO 2 (a packet published while
-the first of two abort words waits can no longer follow it), with a bench
-case and a proof that fail on release 1.2 and pass on release 1.3; every
-level rebuilt from a clean checkout, release 1.0 and 1.1 byte-equal to run
-34, ECO 2 equal to run 39's trial; the sign-off run of each level; every
-project check on both ECO levels' databases (the shift flush through the
-chains on the final netlist, hold-buffer area, the four-state run on the
-patched RTL, the abort-word proof and its self-test, idle power, shift IR
-drop, the IR maps, supply current by pin and grid current density, the
-macro supply connections, shift hold by group, the tie report, the views
-with their read-back, the pin order against release 1.0's, and the
-self-tests of the target scripts, the ECO proof, the pin-order comparison,
-the frozen table's writer and the repair stage's stop on a moved cell); and
-the kit's extra DRC rules on ECO 2's GDS. Run 39 traced the second func
-pass's low reading to a buffer that the first pass sizes before its nets
-have parasitics. Release 1.0's own project checks were not run again; its
-column gives runs 18 and 26.
-
-Open:
-
+* Release 1.4 is not signed off. Its ECO 2 layout passes the sign-off run
+  and the project's checks in the working build (run 41), but one `make
+  signoff` from a clean checkout of the mended commit, with SIGNOFF PASS at
+  every level and every check applied, has not been run. Release 1.0's and
+  1.1's layouts and sources are unchanged since run 40 signed them off.
 * The rtl check of each level rests compare points of release 1.0's
   multiplier logic on 20,000 random cycles, not on a proof, as its note
-  says: 87 of 29,590 for release 1.0, 86 of 29,602 for release 1.1 and 87
-  of 29,608 for release 1.3 (run 40). Its `points.txt` names them:
-  `u_ranking.u_threshold_compare.limit` (bits 7 to 23 in releases 1.0 and
-  1.3, 8 to 23 in release 1.1), the filterbank's `partial_low[0]` and `[1]` (28),
-  the twiddle products' carries (38), `weight_difference` (2) and the
-  power's `partial_carry` (2). Neither ECO changes them; each ECO's equiv
-  check and its proof before routing prove every point.
-* Four mutants survive at every level (28 of 30 and 18 of 20 caught, above
-  the bars). None was killed by a test: three were argued, with probe runs
-  of mutated copies, to change no output under legal input, and one is a
-  long counter (run 37's record gives each reason). These are arguments,
+  says: 87 of 29,590 for release 1.0 and 86 of 29,602 for release 1.1 (run
+  40), and 86 of 29,608 for release 1.4 (run 41). Its `points.txt` names
+  them: `u_ranking.u_threshold_compare.limit`, the filterbank's
+  `partial_low[0]` and `[1]` (28), the twiddle products' carries (38),
+  `weight_difference` (2) and the power's `partial_carry` (2). Neither ECO
+  changes them; each ECO's equiv check and its proof before routing prove
+  every point.
+* Mutants survive at every level, above the bars: four at releases 1.0 and
+  1.1 (22, 29, 93 and 109; 28 of 30 and 18 of 20 caught), three at release
+  1.4, whose draw changed with its netlist (22, 29 and 93; 28 of 30 and 19
+  of 20). None was killed by a test: 22, 29 and 109 were argued, with probe
+  runs of mutated copies, to change no output under legal input, and 93 is
+  a long counter (run 37's record gives each reason). These are arguments,
   not proofs.
-* A telemetry packet cut by a reset of one domain loses its abort words
-  when the other domain is reset before they are taken, since each copy of
-  the framer's flags survives only the other domain's reset. The
-  specification and the interface count that as both resets together. The
-  proof leaves the case out, and it read as a counterexample when included
-  (run 39).
-* The proof of the second abort word covers the framer alone, with
-  `link_block`, `link_clear`, the published pointer and the resets as
-  inputs under written assumptions, and it tells an abort word from packet
-  data by value.
+* The proof of the abort words covers the framer alone, with `link_block`,
+  `link_clear`, the published pointer and the resets as inputs under
+  written assumptions. It tells an abort word from packet data by value,
+  and it does not count words against the header's length, so only the
+  bench shows that a cut packet's `tlm_last` never comes where its length
+  ends.
+* The ECO splice reports a register whose mapped name changes as removed,
+  but leaves it in place and in its scan chain. A first form of run 41's
+  RTL hit this, and the sign-off run's equiv check failed on it (run 41's
+  record). The mend avoids the case, and the splice is not changed.
 * The density rules are not run; the stream has no metal fill, and the
   integration notes leave fill and density to the chip.
 * The grid's 48 PDN-0110 warnings stay: a Metal5 strap overlaps the end of
@@ -145,13 +138,14 @@ Open:
   little for a via. Every macro supply pin shape has a via; the thinnest
   connection is one via on each VDDARRAY! shape of the two 64x64 FFT delay
   macros. A change to the grid belongs to the next base release.
-* The cell count, 54,060 logic cells in release 1.3 against the plan's
+* The cell count, 54,053 logic cells in release 1.4 against the plan's
   33,000, within the ceiling of 66,000 that the limits set.
 * The cause of run 14's capture hold miss was not traced; the path reads
   +0.013 ns or more in every later run.
-* ECO 2's size targets were set again from run 39's splice, since the read
-  hold rebuilds the read pointer's cones; the targets set from run 36's
-  splice (120, 20, 20, 0; 300) no longer apply.
+* ECO 2's size targets were set from run 39's splice, since the read hold
+  rebuilds the read pointer's cones; the targets set from run 36's splice
+  (120, 20, 20, 0; 300) no longer apply. Run 41 sweeps 69 cells against
+  75.
 
 ## Layout of the repository
 
@@ -162,7 +156,7 @@ Open:
 | `model/` | the bit-accurate reference model and the generator of the bench's cases |
 | `tests/cases/` | generated cases (stimulus and expected packets), with the command that made them; ECO 1's in `eco1/`, and ECO 2's own link_reset case in `eco2/` |
 | `tests/xcheck/` | the four-state Icarus run |
-| `tests/formal/` | the proof that the framer's second abort word follows the first (ECO 2) |
+| `tests/formal/` | the proof that a cut packet ends with its abort words (ECO 2) |
 | `tests/faults/` | deliberate faults that the sign-off runs and the proof's self-test must catch |
 | `tests/scan/` | the shift flush through every chain |
 | `tests/targets/` | the benches that give the power and IR scripts their activity |
@@ -226,7 +220,7 @@ Other targets:
 | `make eco1-final`, `make eco2-final` | an ECO stage on the final database of the level below (release 1.0 for ECO 1, ECO 1 for ECO 2): synthesis, splice and sweep, placement of the new cells, the proof, repair passes, routing, antenna rounds, fill, extraction and GDS under `build/greylock_dbe_eco1/` or `build/greylock_dbe_eco2/`; every `eco1-*` and `eco2-*` target runs the `eco-*` rule of `eco/eco.mk` with `ECO_LEVEL` set |
 | `make eco1-signoff`, `make eco2-signoff` | checks the committed frozen table against the two databases (`make eco1-frozen`), then signs off the level with `signoff/greylock_dbe_eco1.toml` or `signoff/greylock_dbe_eco2.toml` |
 | `make eco1-checks`, `make eco2-checks` | the project's checks and the views on the level's database, and the self-tests of the target scripts, the proof, the pin-order comparison, the frozen table's writer and the repair stage's stop on a moved cell; at ECO 2 also the abort-word proof and its self-test |
-| `make eco2-link-abort`, `make eco2-link-abort-selftest` | the proof (abc pdr, `tests/formal/link_abort.sh`) that the framer's second abort word directly follows the first, on ECO 2's patched RTL, and the same proof on a copy without the read hold (`tests/faults/abort_read.patch`), which must fail on a counterexample |
+| `make eco2-link-abort`, `make eco2-link-abort-selftest` | the proof (abc pdr, `tests/formal/link_abort.sh`) on ECO 2's patched RTL that every word taken of a cut packet is an abort word up to the one with `tlm_last` and that the second abort word directly follows the first, and the same proof on copies without the read hold (`tests/faults/abort_read.patch`) and without the restored flags (`tests/faults/abort_restore.patch`), each of which must fail on a counterexample |
 | `make eco1-drc-extra`, `make eco2-drc-extra` | the kit's main and extra DRC rules on the level's GDS (`signoff/greylock_dbe_eco1_drc.toml` or `greylock_dbe_eco2_drc.toml`, `--only drc -j 8`) |
 | `make release-drc-extra` | the same on release 1.0's GDS |
 | `make eco1-frozen-update`, `make eco2-frozen-update` | writes the level's frozen table (`signoff/greylock_dbe_eco1_frozen.toml`, `greylock_dbe_eco2_frozen.toml`) from its final database and the one below |
