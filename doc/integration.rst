@@ -439,7 +439,8 @@ checkout that signs off a release at every level has not been run for it.
 Do not take release 1.4 as signed off until that run gives SIGNOFF PASS at
 every level. The kit's extra DRC rules, which the sign-off runs leave out
 as at a release, give no marker on the GDS of release 1.0 (run 35) and
-release 1.1 (runs 31 and 34); ``make eco2-drc-extra``, ``make
+release 1.1 (runs 31 and 34). On release 1.4's GDS they had not finished
+(run 41). ``make eco2-drc-extra``, ``make
 eco1-drc-extra`` and ``make release-drc-extra`` run them on each level's
 GDS. Release 1.0's sign-off found no short, open or LVS mismatch, with the kit's SRAM macros taken as
 black boxes, and met every setup, hold, recovery and removal check in all

@@ -122,8 +122,8 @@ Step                                       Ran          Result
 ``signoff run`` of ``greylock_dbe_eco1``   15:04-15:30  SIGNOFF PASS greylock_dbe_eco1: 31 passed
 ``make eco2-checks``                       15:04-15:51  every step passed
 ``signoff run`` of ``greylock_dbe``        15:32-15:58  SIGNOFF PASS greylock_dbe: 30 passed
-``make eco1-checks``                       15:52-       running when this table was written
-``make eco2-drc-extra``                    14:36-       running when this table was written
+``make eco1-checks``                       15:52-16:31  every step passed
+``make eco2-drc-extra``                    14:36-       not finished: in the latch-up part at 17:22
 =========================================  ===========  ===================================================
 
 ==================================  =====================  =====================
@@ -163,5 +163,7 @@ Not run
 -------
 
 No ``make signoff`` from a clean checkout of 0d07ec8 was run, so release 1.4
-is not signed off. Run 40's took 4 hours 50 minutes, longer than was left
+is not signed off. The kit's extra DRC rules on ECO 2's GDS had not finished
+when the work was committed: the single-thread latch-up deck had run since
+14:45 (2 hours 18 minutes in all on run 40's GDS, on a less loaded machine). Run 40's took 4 hours 50 minutes, longer than was left
 in this working session after the mend and its trial.

@@ -465,7 +465,7 @@ hold slack over every mode and corner.
      - `run40_make_signoff.rst`
    * - 41
      - 0d07ec8, on an ECO 1 layout equal to run 40's
-     - ECO 2 with the restored abort flags: stage to GDS, EQUIVALENCE PASS, SIGNOFF PASS greylock_dbe_eco2 (recorded), project checks on ECO 2, extra DRC rules on its GDS; no clean make signoff
+     - ECO 2 with the restored abort flags: stage to GDS, EQUIVALENCE PASS, SIGNOFF PASS for greylock_dbe_eco2 (recorded), greylock_dbe_eco1 and greylock_dbe, project checks on both ECO levels; extra DRC rules on ECO 2's GDS not finished; no clean make signoff
      - +0.143
      - 0.00
      - +0.028

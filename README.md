@@ -18,9 +18,8 @@ greylock_dbe_eco2: 31 passed` in the working build folder, with the lock
 check applied, but the one `make signoff` from a clean checkout of the
 mended commit, which signs off a release at every level, has not been run
 for it. That run took 4 hours 50 minutes for release 1.3 (run 40).
-Release 1.3 (commit 607ba24, signed off by run 40) cut a packet without
-abort words when the other domain was reset while they waited, and is
-replaced by release 1.4.
+Release 1.3 (commit 607ba24) is replaced by release 1.4, for the reason
+that run 41's record gives.
 
 Release 1.0 (commit b978d1e) and release 1.1 stay signed off and
 buildable: rtl/, tb/, model/, constraints/ and flow/ hold release 1.0, and
@@ -85,7 +84,7 @@ figures from run 40, unless a row names another run.
 | antenna | no net over the ratio | none | none | none | runs 41 and 40 | met |
 | routing and LVS | no short or open; LVS clean | clean (macros as black boxes) | clean | clean | runs 41 and 40 | met |
 | DRC, the kit's main rules | clean | no marker (590 rules) | no marker | no marker | runs 41 and 40 | met |
-| DRC, the kit's extra rules | clean | no marker; drc PASS in 2 h 18 min on eight threads | no marker; drc PASS in 2 h 0 min (run 31) | no marker; drc PASS in 2 h 27 min | runs 40, 31 and 34, 35 | met |
+| DRC, the kit's extra rules | clean | not finished: run 41's `make eco2-drc-extra` was still in the latch-up part after 2 h 46 min when this release landed | no marker; drc PASS in 2 h 0 min (run 31) | no marker; drc PASS in 2 h 27 min | runs 41, 31 and 34, 35 | open for release 1.4 |
 | electrical limits | slew, capacitance, fanout | no miss at any corner | no miss | no miss | runs 41 and 40 | met |
 
 Figures from runs are recorded in `runs/runs.rst`, with a record of each run
@@ -105,6 +104,8 @@ release 1.4's database in run 41.
   signoff` from a clean checkout of the mended commit, with SIGNOFF PASS at
   every level and every check applied, has not been run. Release 1.0's and
   1.1's layouts and sources are unchanged since run 40 signed them off.
+* The kit's extra DRC rules on release 1.4's GDS had not finished when run
+  41's results were committed; they are part of that `make signoff`.
 * The rtl check of each level rests compare points of release 1.0's
   multiplier logic on 20,000 random cycles, not on a proof, as its note
   says: 87 of 29,590 for release 1.0 and 86 of 29,602 for release 1.1 (run
