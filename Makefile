@@ -3,7 +3,7 @@
 HISTORY_DEPTH ?= 9
 SIGNOFF_CONFIG := signoff/greylock_dbe.toml
 
-.PHONY: all check signoff-bench mutants early signoff release-signoff xcheck
+.PHONY: all check signoff-bench mutants early signoff release-signoff release-antenna xcheck
 
 all: place
 
@@ -28,14 +28,20 @@ early: place
 # Build release 1.0 to GDS and sign it off beside the ECO 1 stage, then sign
 # off ECO 1 beside the ECO 2 stage. The kit's extra DRC rules on ECO 2's GDS
 # take longest, so they start with ECO 2's sign-off run, which the project's
-# checks on both ECOs' databases follow.
+# checks on both ECOs' databases and the antenna checks of release 1.0
+# follow.
 signoff: final
 	$(MAKE) -j2 release-signoff eco1-final
 	$(MAKE) -j2 eco1-signoff eco2-final
-	$(MAKE) eco2-closing-checks ECO_CHECKS="eco2-signoff eco1-checks eco2-checks"
+	$(MAKE) eco2-closing-checks ECO_CHECKS="eco2-signoff eco1-checks eco2-checks release-antenna"
 
 release-signoff: final
 	signoff run $(SIGNOFF_CONFIG) --record -j 6
+
+# Release 1.0's diodes beside the macro pins and its antenna ratios with a
+# diode counted from the layer that joins it
+release-antenna: final
+	$(MAKE) macro-diodes antenna-strict
 
 # Four-state run: no control output may be unknown after reset
 XCHECK_SRAMS := $(addprefix $(SRAM_MODELS)/,$(SRAM_FILES))

@@ -254,7 +254,8 @@ eco-checks: $(ECO_FINAL_ODB)
 	$(if $(filter eco2,$(ECO_LEVEL)),$(MAKE) eco-link-abort eco-link-abort-selftest)
 	$(MAKE) idle-power shift-ir ir-maps macro-supply $(ECO_TARGETS)
 	$(MAKE) supply-current $(ECO_TARGETS) $(ECO_IR)
-	$(MAKE) layout-picture shift-hold-groups tie-report $(ECO_REPORTS)
+	$(MAKE) layout-picture shift-hold-groups tie-report macro-diodes $(ECO_REPORTS)
+	$(MAKE) antenna-strict $(ECO_REPORTS)
 	$(MAKE) views $(ECO_VIEWS)
 	$(MAKE) eco-pin-order eco-pin-order-selftest eco-prove-selftest eco-frozen-selftest
 	$(MAKE) eco-release-check-selftest
@@ -309,12 +310,14 @@ eco-frozen: $(ECO_FINAL_ODB)
 eco-frozen-update: $(ECO_FINAL_ODB)
 	$(call ECO_FROZEN_RUN,$(ECO_BUILD)/splice,$(ECO_FROZEN))
 
-# Copy of the level's final database with one release cell moved by a site
+# Copy of the level's final database with one release cell moved by a site,
+# a cell of the power unit, which neither ECO changes
 ECO_MOVED_ODB := $(ECO_BUILD)/selftest/moved.odb
+ECO_MOVED_CELL := u_power/_1000_
 
 $(ECO_MOVED_ODB): $(ECO_FINAL_ODB) eco/move_cell.tcl
 	@mkdir -p $(@D)
-	DATABASE=$(ECO_FINAL_ODB) CELL=place18609 OUTPUT=$@ \
+	DATABASE=$(ECO_FINAL_ODB) CELL=$(ECO_MOVED_CELL) OUTPUT=$@ \
 	    openroad -exit -no_init -no_splash eco/move_cell.tcl > $(@D)/move_cell.log 2>&1 \
 	    || { tail -5 $(@D)/move_cell.log; exit 1; }
 
@@ -351,6 +354,6 @@ eco-release-check-selftest: $(ECO_FINAL_ODB) $(ECO_MOVED_ODB)
 	@grep '^release cells:' $(ECO_BUILD)/selftest/release_check/final.log
 	@if $(call ECO_RELEASE_CHECK,$(ECO_MOVED_ODB)) > $(ECO_BUILD)/selftest/release_check/moved.log 2>&1; then \
 	    echo "selftest: the release-cell stop passed a moved release cell"; exit 1; \
-	elif grep -q 'release cells moved, such as place18609' $(ECO_BUILD)/selftest/release_check/moved.log; then \
+	elif grep -q 'release cells moved, such as $(ECO_MOVED_CELL)' $(ECO_BUILD)/selftest/release_check/moved.log; then \
 	    echo "selftest: stopped as it must: $$(grep -o '1 release cells moved.*' $(ECO_BUILD)/selftest/release_check/moved.log)"; \
 	else tail -5 $(ECO_BUILD)/selftest/release_check/moved.log; echo "selftest: the release-cell stop failed for another cause"; exit 1; fi

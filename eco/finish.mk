@@ -6,6 +6,7 @@ ECO_LOGS := $(ECO_DIR)/logs
 ECO_PLACED := $(ECO_DIR)/place/$(ECO_BLOCK).odb
 ECO_NEW_CELLS := $(ECO_DIR)/place/new_cells.txt
 ECO_REPAIR := $(ECO_DIR)/eco/$(ECO_BLOCK)
+ECO_DIODES := $(ECO_DIR)/diodes/$(ECO_BLOCK)
 ECO_FINAL := $(ECO_DIR)/final/$(ECO_BLOCK)
 ECO_TIMING := $(ECO_DIR)/timing/summary.txt
 ECO_SETUP := flow/lib.tcl flow/cell_places.tcl flow/$(ECO_BLOCK)/setup.tcl eco/repair_lib.tcl
@@ -65,12 +66,20 @@ $(ECO_REPAIR).odb: $(ECO_DIR)/eco/inputs
 	    ECO_OUTPUT=$@ ECO_ROUTE=1 \
 	    $(ECO_OPENROAD) -log $(ECO_LOGS)/eco.shift.log eco/repair.tcl
 
-$(ECO_DIR)/final/inputs: $(ECO_REPAIR).odb FORCE
-	$(call eco_hash_inputs,$(ECO_REPAIR).odb $(ECO_DIR)/eco/release_cells.txt eco/finish.tcl $(ECO_SETUP))
+# A diode beside each macro pin that the ECO left without one
+$(ECO_DIR)/diodes/inputs: $(ECO_REPAIR).odb FORCE
+	$(call eco_hash_inputs,$(ECO_REPAIR).odb flow/diodes.tcl flow/macro_diodes.tcl $(ECO_SETUP))
+
+$(ECO_DIODES).odb: $(ECO_DIR)/diodes/inputs
+	DIODES_INPUT=$(ECO_REPAIR).odb DIODES_OUTPUT=$@ DIODES_LABEL=$(ECO_LEVEL).diodes \
+	    $(ECO_OPENROAD) -log $(ECO_LOGS)/diodes.log flow/diodes.tcl
+
+$(ECO_DIR)/final/inputs: $(ECO_DIODES).odb FORCE
+	$(call eco_hash_inputs,$(ECO_DIODES).odb $(ECO_DIR)/eco/release_cells.txt eco/finish.tcl $(ECO_SETUP))
 
 # Antenna rounds, fill, netlist, DEF and parasitics
 $(ECO_FINAL).odb: $(ECO_DIR)/final/inputs
-	$(ECO_OPENROAD) -log $(ECO_LOGS)/final.log eco/finish.tcl
+	FINISH_INPUT=$(ECO_DIODES).odb $(ECO_OPENROAD) -log $(ECO_LOGS)/final.log eco/finish.tcl
 
 $(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).spef $(ECO_FINAL).max.spef $(ECO_FINAL).min.spef: $(ECO_FINAL).odb ;
 

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] repair_lib.tcl]
 begin_stage "$eco_level final"
 
 read_kit
-read_db $eco_dir/$design.odb
+read_db $::env(FINISH_INPUT)
 set block [ord::get_db_block]
 set release [read_release_cells $eco_dir/release_cells.txt]
 set final_dir $build_dir/final

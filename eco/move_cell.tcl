@@ -3,7 +3,15 @@
 
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
-set inst [$block findInst $::env(CELL)]
+# The database escapes the hierarchy in names, so the cell is found by its
+# plain name
+set inst NULL
+foreach candidate [$block getInsts] {
+    if {[string map {\\ {}} [$candidate getName]] eq $::env(CELL)} {
+        set inst $candidate
+        break
+    }
+}
 if {$inst eq "NULL"} {
     error "no cell $::env(CELL) in $::env(DATABASE)"
 }

@@ -263,6 +263,36 @@ def build(net, unit):
     return output
 
 
+# A macro pin's diode stays beside it (flow/macro_diodes.tcl): when the
+# pin takes a new net, the antenna cell nearest to it on the old net, within
+# the flow's reach of 40 um, moves to the new net, so that the sweep does
+# not take it with the old net
+DIODE_REACH = 40.0 * dbu
+followed_diodes = []
+
+
+def centre(iterm):
+    box = iterm.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def follow_diode(iterm, old, net):
+    x, y = centre(iterm)
+    best = None
+    for load in old.getITerms():
+        if not load.getInst().getMaster().getName().startswith("sg13g2_antenna"):
+            continue
+        dx, dy = centre(load)
+        distance = abs(dx - x) + abs(dy - y)
+        if distance <= DIODE_REACH and (best is None or distance < best[0]):
+            best = (distance, load)
+    if best is not None:
+        load = best[1]
+        load.disconnect()
+        load.connect(net)
+        followed_diodes.append(plain(load.getInst().getName()))
+
+
 # Connect each changed compare point to its patched cone
 released = []
 for kind, name, pin in changed:
@@ -280,7 +310,10 @@ for kind, name, pin in changed:
         old = connect(inst, pin, net)
         if old is not None:
             released.append(old)
-step(f"{len(new_cells) - len(new_flops)} cells built, {len(reused)} release nets reused")
+            if inst.getMaster().isBlock():
+                follow_diode(inst.findITerm(pin), old, net)
+step(f"{len(new_cells) - len(new_flops)} cells built, {len(reused)} release nets reused, "
+     f"{len(followed_diodes)} macro pin diodes moved to their pin's new net")
 
 # Sweep the logic that no longer drives anything
 step("sweep dead logic")

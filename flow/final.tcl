@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] lib.tcl]
 begin_stage final
 
 read_kit
-read_db [stage_file eco odb]
+read_db [stage_file diodes odb]
 set final_dir $build_dir/final
 file mkdir $final_dir
 

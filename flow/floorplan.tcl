@@ -29,6 +29,11 @@ step "tie cells"
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 
+# A diode in front of each macro input, fixed before the cells are placed
+source $flow_dir/macro_diodes.tcl
+step "macro input diodes"
+step "[place_input_diodes [ord::get_db_block]] diodes in front of the macro inputs"
+
 save_stage
 report_floorplan
 end_stage

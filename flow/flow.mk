@@ -16,6 +16,7 @@ SCAN_ODB := $(BUILD_DIR)/scan/$(BLOCK).odb
 CTS_ODB := $(BUILD_DIR)/cts/$(BLOCK).odb
 ROUTED_ODB := $(BUILD_DIR)/route/$(BLOCK).odb
 ECO_ODB := $(BUILD_DIR)/eco/$(BLOCK).odb
+DIODES_ODB := $(BUILD_DIR)/diodes/$(BLOCK).odb
 FINAL_ODB := $(BUILD_DIR)/final/$(BLOCK).odb
 FINAL_GDS := $(BUILD_DIR)/final/$(BLOCK).gds
 
@@ -27,7 +28,7 @@ TOOLS = $(shell yosys -V) $(shell openroad -version)
 # without them until then.
 CHECK_FLOORPLAN := openroad -exit -no_init -no_splash -python scripts/check_floorplan.py --allow-unstitched
 
-.PHONY: synth floorplan pdn place_global place scan cts route eco final scan-shift reports ci-flow FORCE
+.PHONY: synth floorplan pdn place_global place scan cts route eco diodes final scan-shift reports ci-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
@@ -38,6 +39,7 @@ scan: $(SCAN_ODB)
 cts: $(CTS_ODB)
 route: $(ROUTED_ODB)
 eco: $(ECO_ODB)
+diodes: $(DIODES_ODB)
 final: $(FINAL_GDS)
 
 # A stage runs again when the hash of its inputs changes, never for a date
@@ -56,7 +58,7 @@ $(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs
 	yosys -q -l $(LOG_DIR)/synth.log -c flow/synth.tcl
 
 $(BUILD_DIR)/floorplan/inputs: $(SYNTH_NETLIST) FORCE
-	$(call hash_inputs,$(SYNTH_NETLIST) flow/floorplan.tcl flow/$(BLOCK)/floorplan.tcl $(SETUP_FILES))
+	$(call hash_inputs,$(SYNTH_NETLIST) flow/floorplan.tcl flow/$(BLOCK)/floorplan.tcl flow/macro_diodes.tcl $(SETUP_FILES))
 
 $(FLOORPLAN_ODB): $(BUILD_DIR)/floorplan/inputs
 	$(OPENROAD) -log $(LOG_DIR)/floorplan.log flow/floorplan.tcl
@@ -125,8 +127,15 @@ $(ECO_ODB): $(BUILD_DIR)/eco/inputs
 	ECO_PASS=capture ECO_LABEL=capture ECO_INPUT=$(ECO_FILE).second.odb ECO_SPEF=$(ECO_FILE).electrical.spef ECO_OUTPUT=$(ECO_ODB) ECO_ROUTE=1 \
 	    $(OPENROAD) -log $(LOG_DIR)/eco.capture.log flow/eco.tcl
 
-$(BUILD_DIR)/final/inputs: $(ECO_ODB) FORCE
-	$(call hash_inputs,$(ECO_ODB) flow/final.tcl flow/timing.tcl $(SETUP_FILES) $(CONSTRAINTS))
+# A diode beside each macro pin that has none yet
+$(BUILD_DIR)/diodes/inputs: $(ECO_ODB) FORCE
+	$(call hash_inputs,$(ECO_ODB) flow/diodes.tcl flow/macro_diodes.tcl $(SETUP_FILES))
+
+$(DIODES_ODB): $(BUILD_DIR)/diodes/inputs
+	$(OPENROAD) -log $(LOG_DIR)/diodes.log flow/diodes.tcl
+
+$(BUILD_DIR)/final/inputs: $(DIODES_ODB) FORCE
+	$(call hash_inputs,$(DIODES_ODB) flow/final.tcl flow/timing.tcl $(SETUP_FILES) $(CONSTRAINTS))
 
 # Views, then timing of every mode one corner at a time, because a session
 # with both corners mixes their latencies on the generated shift clocks

@@ -11,7 +11,19 @@ REPORT_FINAL = $(REPORT_FINAL_DIR)/$(REPORT_DESIGN)
 REPORT_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 REPORT_ENV = BLOCK=$(REPORT_DESIGN) BUILD_DIR=$(dir $(abspath $(REPORT_DIR)))
 
-.PHONY: layout-picture shift-hold-groups shift-hold-selftest tie-report reset-to-ports
+.PHONY: layout-picture shift-hold-groups shift-hold-selftest tie-report reset-to-ports antenna-strict macro-diodes
+
+# Antenna ratios on the GDS with a diode or driver counted only from the
+# layer that joins it (scripts/antenna_strict.py); over half an hour
+ANTENNA_THREADS ?= 4
+antenna-strict:
+	python3 scripts/antenna_strict.py $(REPORT_FINAL).gds $(REPORT_DIR)/antenna_strict --threads $(ANTENNA_THREADS)
+
+# A diode beside every macro input and every cell input that a macro drives
+macro-diodes:
+	@mkdir -p $(REPORT_DIR)
+	$(REPORT_ENV) DATABASE=$(REPORT_FINAL).odb REPORT=$(REPORT_DIR)/macro_diodes.txt \
+	    $(REPORT_OPENROAD) -log $(REPORT_DIR)/macro_diodes.log scripts/macro_diodes_check.tcl
 
 layout-picture:
 	@mkdir -p $(REPORT_DIR)
