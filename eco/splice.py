@@ -317,10 +317,12 @@ step(f"{len(new_cells) - len(new_flops)} cells built, {len(reused)} release nets
 
 # Sweep the logic that no longer drives anything
 step("sweep dead logic")
+# The worklist holds net names, since one net can be released by several
+# pins and a net swept once is gone
 swept = []
-worklist = list(released)
+worklist = [net.getName() for net in released if net is not None]
 while worklist:
-    net = worklist.pop()
+    net = block.findNet(worklist.pop())
     if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
         continue
     loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
@@ -343,7 +345,7 @@ while worklist:
         odb.dbInst_destroy(inst)
         for other in inputs:
             touched.add(other.getName())
-            worklist.append(other)
+            worklist.append(other.getName())
     for iterm in loads:
         swept.append((plain(iterm.getInst().getName()), iterm.getInst().getMaster().getName()))
         odb.dbInst_destroy(iterm.getInst())

@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] lib.tcl]
 source $flow_dir/macro_diodes.tcl
 begin_stage diodes
 
-set input [expr {[info exists ::env(DIODES_INPUT)] ? $::env(DIODES_INPUT) : [stage_file eco odb]}]
+set input [expr {[info exists ::env(DIODES_INPUT)] ? $::env(DIODES_INPUT) : [stage_file shift_hold odb]}]
 set output [expr {[info exists ::env(DIODES_OUTPUT)] ? $::env(DIODES_OUTPUT) : [stage_file diodes odb]}]
 set label [expr {[info exists ::env(DIODES_LABEL)] ? $::env(DIODES_LABEL) : "diodes"}]
 read_kit

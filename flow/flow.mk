@@ -16,6 +16,7 @@ SCAN_ODB := $(BUILD_DIR)/scan/$(BLOCK).odb
 CTS_ODB := $(BUILD_DIR)/cts/$(BLOCK).odb
 ROUTED_ODB := $(BUILD_DIR)/route/$(BLOCK).odb
 ECO_ODB := $(BUILD_DIR)/eco/$(BLOCK).odb
+SHIFT_HOLD_ODB := $(BUILD_DIR)/shift_hold/$(BLOCK).odb
 DIODES_ODB := $(BUILD_DIR)/diodes/$(BLOCK).odb
 FINAL_ODB := $(BUILD_DIR)/final/$(BLOCK).odb
 FINAL_GDS := $(BUILD_DIR)/final/$(BLOCK).gds
@@ -28,7 +29,7 @@ TOOLS = $(shell yosys -V) $(shell openroad -version)
 # without them until then.
 CHECK_FLOORPLAN := openroad -exit -no_init -no_splash -python scripts/check_floorplan.py --allow-unstitched
 
-.PHONY: synth floorplan pdn place_global place scan cts route eco diodes final scan-shift reports ci-flow FORCE
+.PHONY: synth floorplan pdn place_global place scan cts route eco shift_hold diodes final scan-shift reports ci-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
@@ -39,6 +40,7 @@ scan: $(SCAN_ODB)
 cts: $(CTS_ODB)
 route: $(ROUTED_ODB)
 eco: $(ECO_ODB)
+shift_hold: $(SHIFT_HOLD_ODB)
 diodes: $(DIODES_ODB)
 final: $(FINAL_GDS)
 
@@ -127,12 +129,36 @@ $(ECO_ODB): $(BUILD_DIR)/eco/inputs
 	ECO_PASS=capture ECO_LABEL=capture ECO_INPUT=$(ECO_FILE).second.odb ECO_SPEF=$(ECO_FILE).electrical.spef ECO_OUTPUT=$(ECO_ODB) ECO_ROUTE=1 \
 	    $(OPENROAD) -log $(LOG_DIR)/eco.capture.log flow/eco.tcl
 
-# A diode beside each macro pin that has none yet
-$(BUILD_DIR)/diodes/inputs: $(ECO_ODB) FORCE
-	$(call hash_inputs,$(ECO_ODB) flow/diodes.tcl flow/macro_diodes.tcl $(SETUP_FILES))
+# Shift hold at the fast corner, on parasitics extracted in a session of
+# their own
+$(BUILD_DIR)/shift_hold/inputs: $(ECO_ODB) FORCE
+	$(call hash_inputs,$(ECO_ODB) flow/shift_hold.tcl flow/extract.tcl flow/cell_places.tcl $(SETUP_FILES) $(CONSTRAINTS))
+
+$(SHIFT_HOLD_ODB): $(BUILD_DIR)/shift_hold/inputs
+	EXTRACT_STAGE=eco EXTRACT_SPEF=$(BUILD_DIR)/shift_hold/$(BLOCK) \
+	    $(OPENROAD) -log $(LOG_DIR)/extract.shift_hold.log flow/extract.tcl
+	SHIFT_HOLD_SPEF=$(BUILD_DIR)/shift_hold/$(BLOCK) $(OPENROAD) -log $(LOG_DIR)/shift_hold.log flow/shift_hold.tcl
+
+# A diode beside each macro pin that has none yet, then a func repair pass
+# (design, setup and hold) on a fresh extraction, since the diodes and
+# their routes load the nets (run 43: a buffer driving seven macro bit-mask
+# pins read 0.78 ns of slew against 0.60), then the diodes again for any
+# pin that the pass gave a buffer of its own
+DIODES_FIRST := $(BUILD_DIR)/diodes_first/$(BLOCK)
+DIODES_REPAIRED := $(BUILD_DIR)/diodes_repair/$(BLOCK)
+$(BUILD_DIR)/diodes/inputs: $(SHIFT_HOLD_ODB) FORCE
+	$(call hash_inputs,$(SHIFT_HOLD_ODB) flow/diodes.tcl flow/macro_diodes.tcl flow/eco.tcl flow/extract.tcl flow/cell_places.tcl $(SETUP_FILES) $(CONSTRAINTS))
 
 $(DIODES_ODB): $(BUILD_DIR)/diodes/inputs
-	$(OPENROAD) -log $(LOG_DIR)/diodes.log flow/diodes.tcl
+	DIODES_INPUT=$(SHIFT_HOLD_ODB) DIODES_OUTPUT=$(DIODES_FIRST).odb DIODES_LABEL=diodes_first \
+	    $(OPENROAD) -log $(LOG_DIR)/diodes_first.log flow/diodes.tcl
+	EXTRACT_STAGE=diodes_first EXTRACT_ODB=$(DIODES_FIRST).odb EXTRACT_SPEF=$(DIODES_FIRST) \
+	    $(OPENROAD) -log $(LOG_DIR)/extract.diodes_first.log flow/extract.tcl
+	@mkdir -p $(dir $(DIODES_REPAIRED))
+	ECO_PASS=func ECO_LABEL=diodes ECO_INPUT=$(DIODES_FIRST).odb ECO_SPEF=$(DIODES_FIRST) \
+	    ECO_OUTPUT=$(DIODES_REPAIRED).odb ECO_ROUTE=1 \
+	    $(OPENROAD) -log $(LOG_DIR)/eco.diodes.log flow/eco.tcl
+	DIODES_INPUT=$(DIODES_REPAIRED).odb $(OPENROAD) -log $(LOG_DIR)/diodes.log flow/diodes.tcl
 
 $(BUILD_DIR)/final/inputs: $(DIODES_ODB) FORCE
 	$(call hash_inputs,$(DIODES_ODB) flow/final.tcl flow/timing.tcl $(SETUP_FILES) $(CONSTRAINTS))
