@@ -279,6 +279,15 @@ takes part of the antenna ratio on the pin's layers. Check antennas on the chip'
 these figures, and place a diode beside a chip gate that a block output
 drives where the chip's wire is long.
 
+Inside the block, every SRAM macro input and every cell input that a macro
+output drives has an antenna diode of its own within 40 um (specification,
+section Macro pin diodes), because the kit's antenna rules count the
+macros' own metal and a diode protects a gate only from the layer that
+joins it. ``make antenna-strict`` runs the kit's antenna deck on the block's
+GDS in that strict form (``scripts/antenna_strict.py``); the same script
+takes the chip's GDS and top cell, and covers the chip's wires into the
+block's pins there.
+
 Figures
 -------
 
@@ -429,23 +438,33 @@ command's port skew check in all modes at all three corners.
 Open items
 ~~~~~~~~~~
 
-Release 1.0 is signed off: run 19 gives SIGNOFF PASS on run 18's layout,
-and runs 26, 37 and 40 again on rebuilds. Release 1.1 (ECO 1) is signed off
-by run 28 on run 27's layout and by runs 37 and 40 on rebuilds. Release 1.4
-(ECO 2) is not signed off. Its layout passes the sign-off run of level
-``greylock_dbe_eco2`` in a working build (run 41, setup +0.143 ns and hold
-+0.028 ns over every mode and corner), but the ``make signoff`` from a clean
-checkout that signs off a release at every level has not been run for it.
-Do not take release 1.4 as signed off until that run gives SIGNOFF PASS at
-every level. The kit's extra DRC rules, which the sign-off runs leave out
-as at a release, give no marker on the GDS of release 1.0 (run 35) and
-release 1.1 (runs 31 and 34). On release 1.4's GDS they had not finished
-(run 41). ``make eco2-drc-extra``, ``make
-eco1-drc-extra`` and ``make release-drc-extra`` run them on each level's
-GDS. Release 1.0's sign-off found no short, open or LVS mismatch, with the kit's SRAM macros taken as
-black boxes, and met every setup, hold, recovery and removal check in all
-modes at all three corners; the worst hold is +0.010 ns (func, fast
-corner, ``scan_in[12]`` into ``u_band/band_sums[531]``). What stays open is
+Release 1.5 is not signed off. It rebuilds every level with an antenna
+diode beside each macro input and each cell input that a macro output
+drives, because the layouts of release 1.4 and earlier break the kit's
+antenna rule where a diode counts only from the layer that joins it (run
+42: 38 gates at ratios of 200 to 253 against 200). In run 43 the base
+level's sign-off run fails one check, electrical: a slew of 0.662 ns
+against 0.595 ns at ``u_reorder/g_buffer[1].u_buffer/u_macro/A_DIN[20]``
+and 65.44 fF against 64 fF at ``u_link_bridge/u_readout_buffer/u_macro/B_DOUT[16]``,
+at the slow corner. The ECO 1 level gives SIGNOFF PASS with every check
+applied (setup +0.130 ns, hold +0.015 ns). The ECO 2 level's stage had not finished when these results were
+committed, and it has no sign-off run on release 1.5. The strict antenna
+check (``make antenna-strict``) leaves two gates at a ratio of 201 at the
+base level and four at 200 to 201 at the ECO 1 level, none of them a macro
+input. No ``make signoff`` from a clean checkout has run on release 1.5,
+and the kit's extra DRC rules have not run on its GDS; on the GDS of
+release 1.0 (run 35) and release 1.1 (runs 31 and 34) they gave no marker.
+``make eco2-drc-extra``, ``make eco1-drc-extra`` and ``make
+release-drc-extra`` run them on each level's GDS. Do not take release 1.5
+as signed off until that run gives SIGNOFF PASS at every level. The
+figures in the rest of these notes come from the runs that they name, on
+the layouts of release 1.4 and earlier, unless they say otherwise. Release
+1.0's sign-off (run 19) found no short, open or LVS mismatch, with the
+kit's SRAM macros taken as black boxes, and met every setup, hold,
+recovery and removal check in all modes at all three corners; its worst
+hold was +0.010 ns (func, fast corner, ``scan_in[12]`` into
+``u_band/band_sums[531]``).
+What stays open is
 outside the sign-off:
 
 ==================================  ==========================================================

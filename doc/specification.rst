@@ -19,7 +19,9 @@ user sees are tabulated in the interface description (Greylock-DBE interface,
 all sections). Release 1.1 adds calibration dumps as an ECO on release 1.0
 (section ECO 1: calibration dumps), and release 1.4 sets the link side's
 behaviour at a reset as a second ECO on release 1.1 (section ECO 2: the link
-side at a reset). The reference for the unscramble stage is
+side at a reset). Release 1.5 keeps release 1.4's function and rebuilds the
+layout of every level with a diode beside each macro pin (section Macro pin
+diodes). The reference for the unscramble stage is
 "A 1.5GS/s 4096-Point Digital Spectrum Analyzer for Space-Borne
 Applications", section Architecture.
 
@@ -536,6 +538,46 @@ the scan and test pins on Metal2 at the south edge between the weights and
 the readout buffer. The block routes signals on Metal1 to Metal5 and
 TopMetal1, and leaves TopMetal2 to the chip.
 
+Macro pin diodes
+~~~~~~~~~~~~~~~~
+
+Every macro input, and every cell input that a macro output drives, has an
+antenna diode of its own (``sg13g2_antennanp``, 2.0 um2 of diffusion) on its
+net within 40 um. The kit's antenna rules count the metal inside a macro,
+which the router's antenna check does not see, and a macro's own wire takes
+up to about 40% of the ratio on an input before any route is added. A
+driver or diode protects a gate only from the metal layer that first joins
+it, so neither a long route into a macro input nor a cell input's stub up
+to a macro output's pin layer is protected by its driver.
+
+* The floorplan stage fixes a diode in front of each macro input but the
+  clock pins, before any cell is placed: on the free sites nearest the pin
+  in the first five rows past its pin channel, pin by pin along the edge.
+* The diode stage, after the post-route repair and a shift hold pass at the
+  fast corner, finds the pins without a diode: a repair buffer or hold
+  buffer in front of a macro input leaves the pin's diode on the buffer's
+  input net, and the macro clock pins and the cells that macro outputs
+  drive have none yet. A diode that guards no pin goes to the nearest such
+  pin within reach, macro inputs first and shortest distances first, and
+  each pin still without one gets a new diode on the free sites nearest it,
+  with every other cell in place. The nets that gained or lost a diode are
+  routed again. The stage then runs a func repair pass (design rules, setup
+  and hold) on a fresh extraction, since the diodes and their routes load
+  the nets, and a second diode pass for any pin that the repair put behind
+  a buffer of its own. The clock pins wait for this stage, because the
+  clock tree stage takes them off their nets and builds their branch apart.
+* An ECO stage moves a macro input's diode to its pin's new net in the
+  splice, so that the sweep keeps it, and runs one diode pass on its
+  repaired database before its antenna rounds, without the repair pass
+  after it.
+
+``make macro-diodes`` (and the ECO levels' checks) lists every such pin
+with its diode and distance and fails on a pin without one.
+``make antenna-strict`` runs the kit's antenna deck on the GDS with the
+macros' own layout, with the "protected by a diode" relief dropped and each
+layer's metal counted only while the diffusion that the layers up to it
+join is 0.16 um2 or less, and fails on any marker.
+
 Tie cells
 ~~~~~~~~~
 
@@ -875,7 +917,8 @@ patches in ``eco/``, which make applies to a copy of ``rtl/``, ``tb/`` and
    and the block's outputs. The history macros' write enables are macro
    pins, not registers. A net whose structure equals a release net reuses
    that net, so only the changed part of a cone is copied.
-3. Sweep the cells that no longer drive anything.
+3. Sweep the cells that no longer drive anything. A macro input that takes
+   a new net takes its diode along first.
 4. Hang each new register on the nearest leaf of its own clock branch that
    stays within the fanout limit of 8. A register behind a clock gate in the
    RTL takes a leaf below that gate or one of its copies. A register on a
@@ -889,7 +932,8 @@ patches in ``eco/``, which make applies to a copy of ``rtl/``, ``tb/`` and
    routing. The same proof must fail on release 1.0's own netlist.
 8. Run the flow's repair passes with release 1.0's cells held in place: func
    setup, hold and electrical, capture, and shift hold at the fast corner.
-9. Route incrementally, repair antennas, fill, extract and stream.
+9. Route incrementally, give each macro pin without a diode one (section
+   Macro pin diodes), repair antennas, fill, extract and stream.
 
 The write-back suppression is a register beside the registered flag, so the
 history write enable keeps the depth of its cone. That cone missed setup by

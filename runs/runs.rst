@@ -474,3 +474,25 @@ hold slack over every mode and corner.
      - 54,053
      - 56.2%
      - `run41_eco2_restored_flags.rst`
+   * - 42
+     - 19ae3d3, clean clone
+     - release 1.0's layout rebuilt to GDS, then the strict antenna check: 190 markers, 38 gates at ratios 200 to 253
+     - +0.142
+     - not run
+     - +0.010
+     - 0
+     - not run
+     - not run
+     - not run
+     - `run42_antenna_strict_baseline.rst`
+   * - 43
+     - 74e52d3 and be650b8
+     - release 1.5 base level with the macro pin diodes: SIGNOFF FAIL greylock_dbe (29 passed; electrical: one slew and one capacitance miss at the slow corner); strict antenna 2 gates at 201; ECO levels see the record
+     - +0.142
+     - 0.00
+     - +0.018
+     - 0
+     - no marker
+     - 54,055
+     - 56.7%
+     - `run43_macro_pin_diodes.rst`

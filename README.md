@@ -8,21 +8,24 @@ accumulates bin powers over 4 to 8,192 frames, flags bins that stand above the
 median of their history, and returns weighted band powers, flag masks and the
 spectrum over a 32-bit valid/ready link that also carries its configuration.
 
-![Routed block of release 1.4 (run 41's layout and picture): macros tan, cell rows grey, TopMetal1 straps (VDD red, VSS blue) with Metal5 macro straps, signal pins green, supply taps black](runs/layout.png)
+![Routed block of release 1.5's base level (run 43's layout and picture): macros tan, cell rows grey, TopMetal1 straps (VDD red, VSS blue) with Metal5 macro straps, signal pins green, supply taps black](runs/layout.png)
 
-**Release 1.4 is release 1.1 with ECO 2, which sets the link side's
-behaviour at a reset (specification, section ECO 2: the link side at a
-reset), built as an ECO on release 1.1's final database. Release 1.4 is not
-signed off.** Its layout (run 41, commit 0d07ec8) gives `SIGNOFF PASS
-greylock_dbe_eco2: 31 passed` in the working build folder, with the lock
-check applied, but the one `make signoff` from a clean checkout of the
-mended commit, which signs off a release at every level, has not been run
-for it. That run took 4 hours 50 minutes for release 1.3 (run 40).
-Release 1.3 (commit 607ba24) is replaced by release 1.4, for the reason
-that run 41's record gives.
+**Release 1.5 rebuilds every level with an antenna diode of its own
+beside each SRAM macro input and each cell input that a macro output
+drives** (specification, section Macro pin diodes). Its function, RTL,
+bench, model and ECO patches are release 1.4's, which is release 1.1 with
+ECO 2 (specification, section ECO 2: the link side at a reset). The
+layouts of release 1.4 and earlier break the kit's antenna rule where a
+diode or driver counts only from the metal layer that joins it and the
+macros' own metal is counted: 38 gates at ratios of 200 to 253 against 200
+on release 1.0's layout (run 42). **Release 1.5 is not signed off**; the
+table below gives what run 43 measured on its layouts, and the Open list
+what is missing.
 
-Release 1.0 (commit b978d1e) and release 1.1 stay signed off and
-buildable: rtl/, tb/, model/, constraints/ and flow/ hold release 1.0, and
+Release 1.0 (commit b978d1e), release 1.1 and release 1.4 (commit
+19ae3d3) build at their commits, with the layouts that run 42 found over
+the strict antenna ratio. rtl/, tb/, model/ and constraints/ hold release
+1.0's function, flow/ builds release 1.5's base layout, and
 each ECO's RTL, bench and model changes are patches that make applies to a
 copy of the level below (`eco/` for ECO 1 under
 `build/greylock_dbe_eco1/src`, `eco/eco2/` for ECO 2 under
@@ -33,8 +36,8 @@ changed compare point into the lower level's final database, sweeps what
 becomes dead, places the new cells in free sites with every other cell
 locked, proves the result equivalent to the resynthesized netlist before
 routing, then repairs with every lower-level cell kept at its place,
-routes, repairs antennas, fills, extracts and streams. ECO 2's stage took
-32 minutes in run 41. ECO 2 builds on ECO 1, so every ECO script and patch
+routes, gives each macro pin without a diode one, repairs antennas,
+fills, extracts and streams. ECO 2's stage took 32 minutes in run 41. ECO 2 builds on ECO 1, so every ECO script and patch
 stays in the build. Release 1.2 (ECO 2 before its read hold) builds at
 commit 680b657 and release 1.3 at commit 607ba24; no ECO 3 level exists,
 and `signoff/greylock_dbe_eco3.limits.toml` is the locked file, copied
@@ -50,10 +53,33 @@ followed by the other's while the first abort word waits, with one and five
 words left. A proof on the framer (`make eco2-link-abort`, `tests/formal/`)
 shows that every word taken of a cut packet is an abort word up to the one
 with `tlm_last`, and that the second abort word directly follows the first.
-The ECO 2 figures below come from run 41 and the release 1.0 and 1.1
-figures from run 40, unless a row names another run.
-
 ## Targets and results
+
+### Release 1.5's layouts (run 43)
+
+| Target | Required | ECO 2 level (release 1.5) | ECO 1 level | Base level | Source | State |
+| --- | --- | --- | --- | --- | --- | --- |
+| sign-off run of each level | SIGNOFF PASS with every check applied | not run | SIGNOFF PASS greylock_dbe_eco1: 31 passed | SIGNOFF FAIL greylock_dbe: 29 passed; failed: electrical | run 43 | open: base level fails; ECO 2 level not signed off; no clean `make signoff` |
+| macro pin diodes | a diode of its own on the net within 40 um of each macro input and each cell input that a macro output drives | not run | 3,907 of 3,907 (farthest 39.5 um) | 3,908 of 3,908 (farthest 39.5 um) | `make macro-diodes`, run 43 | met at the base and ECO 1 levels |
+| antenna, strict form | no marker: the kit's deck with the macros' layout, a diode or driver counted only from the layer that joins it | not run | 4 gates: 2 at 201 (scan flop `u_fft/g_pair[2].u_first/out_index[6]`, from Metal4), 2 at 200 (buffer `fanout24389`, from Metal3); no macro input | 2 gates at 201 (the same flop, from Metal4); no macro input (run 42 on release 1.4's base layout: 38 gates, 200 to 253) | `make antenna-strict`, runs 43 and 42 | open: misses of 1 over 200 |
+| antenna, sign-off check | no net over the ratio | not run | none | none | sign-off run, run 43 | met at the base and ECO 1 levels |
+| electrical limits | slew, capacitance, fanout at every corner | not run | no miss at any corner | 2 misses at the slow corner: slew at `u_reorder/g_buffer[1].u_buffer/u_macro/A_DIN[20]` 0.662 ns (at most 0.595), capacitance at `u_link_bridge/u_readout_buffer/u_macro/B_DOUT[16]` 65.44 fF (at most 64) | sign-off run, run 43 | open at the base level |
+| routed setup slack, every mode and corner | at least 0 | not run | +0.130 ns | +0.142 ns (func, slow) | sign-off run, run 43 | met at the base and ECO 1 levels |
+| routed hold, every mode and corner | at least 0 | not run | +0.015 ns | +0.018 ns (fast corner) | sign-off run, run 43 | met at the base and ECO 1 levels |
+| routing, LVS, DRC (main rules) | no short or open; LVS clean; no marker | not run | clean; no marker (590 rules) | clean (481,765 instances compared); no marker (590 rules) | sign-off run, run 43 | met at the base and ECO 1 levels |
+| static IR drop at full-load power, slow corner | at most 1.6% (sign-off) | not run | 0.71% at 148.9 mW | 0.71% at 148.8 mW | sign-off run, run 43 | met at the base and ECO 1 levels |
+| ECO proof before routing | every compare point proved | EQUIVALENCE PASS, 21,145 points, 697 to prove | EQUIVALENCE PASS, 21,141 points, 607 to prove |  | run 43 | met |
+| ECO size: cells added, removed, resized, moved; nets rerouted | ECO 2: at most 180, 75, 20, 0; 600. ECO 1: 500, 200, 20, 0; 1,300 | not run | 432, 158, 2, 0; 1,074 |  | sign-off run, run 43 | met at the ECO 1 level |
+| bench, coverage, mutants, equiv, rtl | as the sign-off run's checks | not run | pass: bench 16 of 16, gatesim 24 of 24, coverage 100% and 100%, mutants 28 of 30 and 18 of 20, equiv, rtl (8,702 of 8,789 registers proved, 0 differences in 64 random runs) | pass: bench 15 of 15, gatesim 22 of 22, coverage 100% and 100%, mutants 28 of 30 and 18 of 20, equiv, rtl (8,698 of 8,785 proved) | sign-off run, run 43 | met at the base and ECO 1 levels |
+
+### Release 1.4's layouts (runs 40 and 41)
+
+These layouts are replaced: they break the strict antenna rule (run 42).
+The figures below are theirs, and those that run 43 did not measure again
+on release 1.5's layouts (the project's checks: IR maps, shift IR, idle
+power, supply current, hold buffers, macro supplies, scan shift, views)
+are known only for them. The ECO 2 figures come from run 41 and the
+release 1.0 and 1.1 figures from run 40, unless a row names another run.
 
 | Target | Required | Release 1.4 (ECO 2) | Release 1.1 (ECO 1) | Release 1.0 | Source | State |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -89,23 +115,35 @@ figures from run 40, unless a row names another run.
 
 Figures from runs are recorded in `runs/runs.rst`, with a record of each run
 that decided something. `runs/signoff.csv` is written by `signoff run
---record` and holds the figures of runs 26 (`greylock_dbe`), 28
-(`greylock_dbe_eco1`) and 41 (`greylock_dbe_eco2`); runs 40 and 41 wrote
-the first two again unchanged. The excerpts in `runs/eco2/` come from run
-41 and `runs/eco1/` from run 40. The pictures in `runs/ir/` are written by
-`make ir-maps` on release 1.1's database in run 32 (full load and the worst
-shift group, VDD and VSS), and `runs/layout.png` by `make layout-picture` on
-release 1.4's database in run 41.
+--record` and holds run 43's figures for `greylock_dbe` (from its failing
+sign-off run) and `greylock_dbe_eco1`, and run 41's for `greylock_dbe_eco2`. The excerpts in `runs/eco2/` come from run
+41 and `runs/eco1/` from run 40 (release 1.4's layouts); `runs/release15/`
+holds run 43's strict antenna and diode summaries. The pictures in
+`runs/ir/` are written by `make ir-maps` on release 1.1's database in run
+32 (full load and the worst shift group, VDD and VSS), and
+`runs/layout.png` by `make layout-picture` on release 1.5's base level in
+run 43.
 
 ### Open
 
-* Release 1.4 is not signed off. Its ECO 2 layout passes the sign-off run
-  and the project's checks in the working build (run 41), but one `make
-  signoff` from a clean checkout of the mended commit, with SIGNOFF PASS at
-  every level and every check applied, has not been run. Release 1.0's and
-  1.1's layouts and sources are unchanged since run 40 signed them off.
-* The kit's extra DRC rules on release 1.4's GDS had not finished when run
-  41's results were committed; they are part of that `make signoff`.
+* Release 1.5 is not signed off. Run 43's sign-off run of the base level
+  gives `SIGNOFF FAIL greylock_dbe: 29 passed; failed: electrical`, with
+  one slew miss (`u_reorder/g_buffer[1].u_buffer/u_macro/A_DIN[20]`,
+  0.662 ns against 0.595 ns, driven by a hold buffer 180 um away) and one
+  capacitance miss (`u_link_bridge/u_readout_buffer/u_macro/B_DOUT[16]`,
+  65.44 fF against 64 fF) at the slow corner in every mode. Their cause
+  was not traced (run 43's record names two suspects). The ECO 1 level gives `SIGNOFF PASS greylock_dbe_eco1: 31 passed` with every check applied; the ECO 2 level's stage was still running when run 43's results were committed, so it has no sign-off run, frozen table or strict antenna run on release 1.5, and `signoff/greylock_dbe_eco2_frozen.toml` is still release 1.4's. No
+  `make signoff` from a clean checkout has run on release 1.5.
+* The strict antenna check (`make antenna-strict`) fails on the base level
+  by two gate polygons at a ratio of 201 against 200, under the scan flop
+  `u_fft/g_pair[2].u_first/out_index[6]`, from Metal4; no macro input is
+  over the ratio (run 43). At the ECO 1 level it fails by four: the same two and two at 200 under the buffer `fanout24389`, from Metal3. The ECO 2 level has not been checked.
+* The project's checks (IR maps, shift IR, idle power, supply current, hold
+  buffers, macro supplies, scan shift, views, reset-to-port timing) and the
+  kit's extra DRC rules have not run on release 1.5's layouts; their
+  figures in the second table are release 1.4's.
+* `runs/signoff.csv` holds run 43's figures for `greylock_dbe` (from its
+  failing sign-off run) and release 1.4's for the ECO levels (run 41).
 * The rtl check of each level rests compare points of release 1.0's
   multiplier logic on 20,000 random cycles, not on a proof, as its note
   says: 87 of 29,590 for release 1.0 and 86 of 29,602 for release 1.1 (run
@@ -139,8 +177,11 @@ release 1.4's database in run 41.
   little for a via. Every macro supply pin shape has a via; the thinnest
   connection is one via on each VDDARRAY! shape of the two 64x64 FFT delay
   macros. A change to the grid belongs to the next base release.
-* The cell count, 54,053 logic cells in release 1.4 against the plan's
-  33,000, within the ceiling of 66,000 that the limits set.
+* The cell count, 54,055 logic cells at release 1.5's base level and
+  54,051 at its ECO 1 level (run 43), 54,053 in release 1.4, against the
+  plan's 33,000, within the ceiling of 66,000 that the limits set. The
+  4,133 antenna diodes of the base level (1.8% of the cell area) are not
+  logic cells.
 * The cause of run 14's capture hold miss was not traced; the path reads
   +0.013 ns or more in every later run.
 * ECO 2's size targets were set from run 39's splice, since the read hold
@@ -164,10 +205,10 @@ release 1.4's database in run 41.
 | `constraints/` | one SDC per mode: `func.sdc`, `shift.sdc`, `capture.sdc` |
 | `flow/` | the Tcl flow: `lib.tcl`, stage scripts, and the block's `setup`, `floorplan`, `pdn` and `clock` files |
 | `eco/` | the ECO stages' make rules and scripts, ECO 1's patches and `design.json`, and under `eco2/` ECO 2's |
-| `scripts/` | the floorplan check, the hold-buffer check, the landing checks, the layout picture, shift hold by group and tie reports, under `targets/` the idle power, shift IR and IR map scripts, under `views/` the hand-off views, and the reset-to-port timing |
+| `scripts/` | the floorplan check, the hold-buffer check, the macro diode check, the strict antenna check, the landing checks, the layout picture, shift hold by group and tie reports, under `targets/` the idle power, shift IR and IR map scripts, under `views/` the hand-off views, and the reset-to-port timing |
 | `signoff/` | the sign-off configuration of each level, with the parts that the ECO levels share, the locked limits and the frozen tables |
 | `doc/` | the specification, the interface description, the integration notes and the design review |
-| `runs/` | the runs table, run records, the layout picture, and report excerpts of the ECO levels (`eco1/`, `eco2/`) and IR maps (`ir/`) |
+| `runs/` | the runs table, run records, the layout picture, and report excerpts of the ECO levels (`eco1/`, `eco2/`), of release 1.5's levels (`release15/`) and IR maps (`ir/`) |
 
 ## Tools
 
@@ -198,7 +239,10 @@ Other targets:
 | Target | What it does |
 | --- | --- |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement, each saving a database under `build/greylock_dbe/` |
-| `make final` | scan stitching, clock tree, global routing with repair, detailed routing, the post-route ECO (func pass and route, then on a second extraction the electrical pass and route, then on a third extraction a second func pass and the capture pass and route), antenna repair, fill, extraction, the final netlist, SPEF and GDS |
+| `make final` | scan stitching, clock tree, global routing with repair, detailed routing, the post-route ECO (func pass and route, then on a second extraction the electrical pass and route, then on a third extraction a second func pass and the capture pass and route), the diode stage (a diode beside each macro pin that has none yet, specification section Macro pin diodes), antenna repair, fill, extraction, the final netlist, SPEF and GDS; the floorplan stage already fixes a diode in front of each macro input but the clock pins |
+| `make macro-diodes` | every macro input and every cell input that a macro output drives against a diode of its own on its net within 40 um, listing each pin with its diode and distance (`REPORT_FINAL_DIR` and `REPORT_DIR` pick the level); fails on a pin without one |
+| `make antenna-strict` | the kit's antenna deck on the level's GDS with the macros' own layout, with the diode relief dropped and each layer's metal counted only while the diffusion joined up to that layer is 0.16 um2 or less (`scripts/antenna_strict.py`, four threads); fails on any marker and lists each gate over the limit with its ratio |
+| `make release-antenna` | `make macro-diodes` and `make antenna-strict` on release 1.0's layout |
 | `make scan-shift` | the shift flush through all 16 chains on the final netlist |
 | `make check-hold` | the hold-buffer area against 10% of the cell area |
 | `make idle-power` | standard-cell idle power against 15% of full load |
@@ -216,11 +260,11 @@ Other targets:
 | `make bench` | the testbench in Verilator, every run |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make xcheck` | the four-state Icarus run |
-| `make signoff` | `make final`, then release 1.0's sign-off run beside the ECO 1 stage, then ECO 1's sign-off run beside the ECO 2 stage (each with `--record`), then `make eco2-closing-checks` with `ECO_CHECKS="eco2-signoff eco1-checks eco2-checks"`: the kit's extra DRC rules on ECO 2's GDS beside ECO 2's sign-off run and then the project's checks, reports and views on both ECOs' databases |
+| `make signoff` | `make final`, then release 1.0's sign-off run beside the ECO 1 stage, then ECO 1's sign-off run beside the ECO 2 stage (each with `--record`), then `make eco2-closing-checks` with `ECO_CHECKS="eco2-signoff eco1-checks eco2-checks release-antenna"`: the kit's extra DRC rules on ECO 2's GDS beside ECO 2's sign-off run and then the project's checks, reports and views on both ECOs' databases, and release 1.0's diode and strict antenna checks |
 | `make eco1-sources`, `make eco2-sources` | applies the patches in `eco/` to a copy of `rtl/`, `tb/` and `model/` under `build/greylock_dbe_eco1/src`, and those in `eco/eco2/` to a copy of that under `build/greylock_dbe_eco2/src` |
-| `make eco1-final`, `make eco2-final` | an ECO stage on the final database of the level below (release 1.0 for ECO 1, ECO 1 for ECO 2): synthesis, splice and sweep, placement of the new cells, the proof, repair passes, routing, antenna rounds, fill, extraction and GDS under `build/greylock_dbe_eco1/` or `build/greylock_dbe_eco2/`; every `eco1-*` and `eco2-*` target runs the `eco-*` rule of `eco/eco.mk` with `ECO_LEVEL` set |
+| `make eco1-final`, `make eco2-final` | an ECO stage on the final database of the level below (release 1.0 for ECO 1, ECO 1 for ECO 2): synthesis, splice and sweep (a macro input that takes a new net takes its diode along), placement of the new cells, the proof, repair passes, routing, the diode stage, antenna rounds, fill, extraction and GDS under `build/greylock_dbe_eco1/` or `build/greylock_dbe_eco2/`; every `eco1-*` and `eco2-*` target runs the `eco-*` rule of `eco/eco.mk` with `ECO_LEVEL` set |
 | `make eco1-signoff`, `make eco2-signoff` | checks the committed frozen table against the two databases (`make eco1-frozen`), then signs off the level with `signoff/greylock_dbe_eco1.toml` or `signoff/greylock_dbe_eco2.toml` |
-| `make eco1-checks`, `make eco2-checks` | the project's checks and the views on the level's database, and the self-tests of the target scripts, the proof, the pin-order comparison, the frozen table's writer and the repair stage's stop on a moved cell; at ECO 2 also the abort-word proof and its self-test |
+| `make eco1-checks`, `make eco2-checks` | the project's checks (among them `macro-diodes` and `antenna-strict`) and the views on the level's database, and the self-tests of the target scripts, the proof, the pin-order comparison, the frozen table's writer and the repair stage's stop on a moved cell; at ECO 2 also the abort-word proof and its self-test |
 | `make eco2-link-abort`, `make eco2-link-abort-selftest` | the proof (abc pdr, `tests/formal/link_abort.sh`) on ECO 2's patched RTL that every word taken of a cut packet is an abort word up to the one with `tlm_last` and that the second abort word directly follows the first, and the same proof on copies without the read hold (`tests/faults/abort_read.patch`) and without the restored flags (`tests/faults/abort_restore.patch`), each of which must fail on a counterexample |
 | `make eco1-drc-extra`, `make eco2-drc-extra` | the kit's main and extra DRC rules on the level's GDS (`signoff/greylock_dbe_eco1_drc.toml` or `greylock_dbe_eco2_drc.toml`, `--only drc -j 8`) |
 | `make release-drc-extra` | the same on release 1.0's GDS |
@@ -230,7 +274,12 @@ Other targets:
 
 A stage is rebuilt only when the hash of its inputs changes. `build/` can be a
 link to a cache folder; a clean checkout rebuilds everything from committed
-files. In run 40, from synthesis to GDS took 69 minutes, the ECO 1 and ECO 2
+files. In run 43 (release 1.5) the stages through the post-route ECO took
+40 minutes, the shift hold stage 5, the diode stage 14 (two diode passes
+and the repair pass between them), the final stage 25 with four antenna
+rounds and the timing and GDS 4, so about 88 minutes from synthesis to
+GDS; the ECO 1 stage took 53 minutes and each sign-off run 24 to 27
+minutes beside other jobs. In run 40, from synthesis to GDS took 69 minutes, the ECO 1 and ECO 2
 stages 45 and 38 minutes, and each level's sign-off run 22 to 23 minutes on
 six threads. In run 34 (release 1.1) the ECO 1 stage took 34 minutes, and the
 kit's extra DRC rules on eight threads 2 hours 25 minutes, whose longest
