@@ -132,22 +132,33 @@ run 43.
   0.662 ns against 0.595 ns, driven by a hold buffer 180 um away) and one
   capacitance miss (`u_link_bridge/u_readout_buffer/u_macro/B_DOUT[16]`,
   65.44 fF against 64 fF) at the slow corner in every mode. Their cause
-  was not traced (run 43's record names two suspects). The ECO 1 level gives `SIGNOFF PASS greylock_dbe_eco1: 31 passed` with every check applied; the ECO 2 level's stage was still running when run 43's results were committed, so it has no sign-off run, frozen table or strict antenna run on release 1.5, and `signoff/greylock_dbe_eco2_frozen.toml` is still release 1.4's. No
-  `make signoff` from a clean checkout has run on release 1.5.
+  was not traced (run 43's record names two suspects). The ECO 1 level
+  gives `SIGNOFF PASS greylock_dbe_eco1: 31 passed` with every check
+  applied. The ECO 2 level's stage was still running when run 43's results
+  were committed, so it has no sign-off run, frozen table or strict
+  antenna run on release 1.5, and `signoff/greylock_dbe_eco2_frozen.toml`
+  is still release 1.4's. No `make signoff` from a clean checkout has run
+  on release 1.5.
 * The strict antenna check (`make antenna-strict`) fails on the base level
   by two gate polygons at a ratio of 201 against 200, under the scan flop
   `u_fft/g_pair[2].u_first/out_index[6]`, from Metal4; no macro input is
-  over the ratio (run 43). At the ECO 1 level it fails by four: the same two and two at 200 under the buffer `fanout24389`, from Metal3. The ECO 2 level has not been checked.
+  over the ratio (run 43). At the ECO 1 level it fails by four: the same two and two at 200 under
+  the buffer `fanout24389`, from Metal3. Each is one over the limit of the
+  technology LEF; the check fails on them, and they stay listed. The ECO 2
+  level has not been checked.
 * The project's checks (IR maps, shift IR, idle power, supply current, hold
   buffers, macro supplies, scan shift, views, reset-to-port timing) and the
   kit's extra DRC rules have not run on release 1.5's layouts; their
   figures in the second table are release 1.4's.
 * `runs/signoff.csv` holds run 43's figures for `greylock_dbe` (from its
-  failing sign-off run) and release 1.4's for the ECO levels (run 41).
+  failing sign-off run) and `greylock_dbe_eco1`, and run 41's (release
+  1.4) for `greylock_dbe_eco2`.
 * The rtl check of each level rests compare points of release 1.0's
   multiplier logic on 20,000 random cycles, not on a proof, as its note
   says: 87 of 29,590 for release 1.0 and 86 of 29,602 for release 1.1 (run
-  40), and 86 of 29,608 for release 1.4 (run 41). Its `points.txt` names
+  40), and 86 of 29,608 for release 1.4 (run 41); on release 1.5 (run 43)
+  87 of 8,785 registers at the base level and 87 of 8,789 at the ECO 1
+  level are left to the random runs. Its `points.txt` names
   them: `u_ranking.u_threshold_compare.limit`, the filterbank's
   `partial_low[0]` and `[1]` (28), the twiddle products' carries (38),
   `weight_difference` (2) and the power's `partial_carry` (2). Neither ECO
