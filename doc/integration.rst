@@ -447,11 +447,10 @@ level's sign-off run fails one check, electrical: a slew of 0.662 ns
 against 0.595 ns at ``u_reorder/g_buffer[1].u_buffer/u_macro/A_DIN[20]``
 and 65.44 fF against 64 fF at ``u_link_bridge/u_readout_buffer/u_macro/B_DOUT[16]``,
 at the slow corner. The ECO 1 level gives SIGNOFF PASS with every check
-applied (setup +0.130 ns, hold +0.015 ns). The ECO 2 level's stage had not finished when these results were
-committed, and it has no sign-off run on release 1.5. The strict antenna
-check (``make antenna-strict``) leaves two gates at a ratio of 201 at the
-base level and four at 200 to 201 at the ECO 1 level, none of them a macro
-input. No ``make signoff`` from a clean checkout has run on release 1.5,
+applied (setup +0.130 ns, hold +0.015 ns), and so does the ECO 2 level
+(setup +0.109 ns, hold +0.015 ns). The strict antenna check (``make
+antenna-strict``) leaves two gates at a ratio of 201 at the base level and
+four at 200 to 201 at each ECO level, none of them a macro input. No ``make signoff`` from a clean checkout has run on release 1.5,
 and the kit's extra DRC rules have not run on its GDS; on the GDS of
 release 1.0 (run 35) and release 1.1 (runs 31 and 34) they gave no marker.
 ``make eco2-drc-extra``, ``make eco1-drc-extra`` and ``make

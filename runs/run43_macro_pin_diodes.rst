@@ -121,11 +121,28 @@ Metal3 at (1209.66, 416.4) and (1209.66, 418.27) um, under the buffer
 ECO 2's level
 -------------
 
-``make eco2-final`` started at 21:15 on ECO 1's final database: the splice
+``make eco2-final`` on ECO 1's final database, 21:15 to 21:57: the splice
 built 106 cells, reused 56 release nets, moved 1 macro input diode to its
 pin's new net and swept 68 cells; the proof before routing gave
-EQUIVALENCE PASS on 21,145 compare points (697 to prove). The stage was
-still in its repair passes when these results were committed.
+EQUIVALENCE PASS on 21,145 compare points (697 to prove); the diode pass
+found 10 pins without a diode, moved 8 diodes that guarded no pin to them
+and added 2 (13 nets routed again); the final step found no router antenna
+violation. Flow timing: setup +0.109 ns (func, slow), hold +0.051 ns.
+
+``make eco2-frozen-update`` wrote the frozen table from the new databases
+(68 swept cells). Sign-off run of level ``greylock_dbe_eco2`` (``make
+eco2-signoff``, 21:57 to 22:18): ``SIGNOFF PASS greylock_dbe_eco2: 31
+passed; not applicable: rebuilt, levels, record``, with the lock check
+applied. Setup +0.109 ns, hold +0.015 ns, 148.9 mW, IR drop 0.71%, no
+electrical miss, frozen 7 of 7 items, goals 121 cells added, 68 removed, 0
+resized, 0 moved and 336 nets rerouted (against 180, 75, 20, 0 and 600),
+coverage 1,028 lines and 457 branches, mutants 28 of 30 and 19 of 20, rtl
+check 8,704 of 8,791 registers proved and 0 differences in 64 random runs.
+
+``make macro-diodes`` passed (3,911 of 3,911 within 40 um, the farthest
+39.5 um). ``make antenna-strict`` failed with the ECO 1 level's 18 markers
+on the same four gate polygons (201, 201, 200, 200). No macro input is over
+the ratio.
 
 Local CI
 --------
@@ -133,3 +150,15 @@ Local CI
 ``.ci/run`` in an empty environment on a clean clone of be650b8 (the flow
 and splice changes): 12 checks passed, the flow through global placement
 with the fixed diodes and its floorplan check (0.525) among them.
+
+Project checks on the base level
+--------------------------------
+
+Run beside ECO 2's stage, 21:45 to 22:05: ``make check-hold`` passed (1,502
+hold buffers, 2.01% of the cell area against 10%), ``make macro-supply``
+passed (15 macros, 1,896 Metal4 supply shapes, none without a via, 48
+straps too thin over a shape for a via), ``make idle-power`` passed (14.71%
+against 15%), ``make shift-ir`` passed (0.78% of 1.08 V at 1.25 times the
+worst group's slot power, against 2%) and ``make scan-shift`` passed (16
+chains, no wrong bit). The other project checks did not run on release
+1.5.

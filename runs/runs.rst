@@ -487,7 +487,7 @@ hold slack over every mode and corner.
      - `run42_antenna_strict_baseline.rst`
    * - 43
      - 74e52d3 and be650b8
-     - release 1.5 base level with the macro pin diodes: SIGNOFF FAIL greylock_dbe (29 passed; electrical: one slew and one capacitance miss at the slow corner); strict antenna 2 gates at 201; ECO levels see the record
+     - release 1.5 with the macro pin diodes at every level: SIGNOFF FAIL greylock_dbe (29 passed; electrical: one slew and one capacitance miss at the slow corner), SIGNOFF PASS greylock_dbe_eco1 and greylock_dbe_eco2 (31 passed each); strict antenna 2 gates at 201 (base), 4 at 200 to 201 (each ECO level), none at a macro; no clean make signoff
      - +0.142
      - 0.00
      - +0.018

@@ -37,16 +37,16 @@ greylock_dbe_eco2,bench_band_latency_cycles,878
 greylock_dbe_eco2,bench_dump_interval_cycles,1024
 greylock_dbe_eco2,bench_full_load_end_ns,67691.2
 greylock_dbe_eco2,bench_full_load_start_ns,52331.2
-greylock_dbe_eco2,cell_area_um2,1.22682e+06
+greylock_dbe_eco2,cell_area_um2,1.24745e+06
 greylock_dbe_eco2,core_area_um2,3.96114e+06
 greylock_dbe_eco2,die_area_um2,4.1195e+06
-greylock_dbe_eco2,excepted_endpoints,306
+greylock_dbe_eco2,excepted_endpoints,304
 greylock_dbe_eco2,exceptions,12
-greylock_dbe_eco2,hold_slack_ns,0.027706
+greylock_dbe_eco2,hold_slack_ns,0.015053
 greylock_dbe_eco2,max_delays_ns,7.5
 greylock_dbe_eco2,period_ns,7.5
-greylock_dbe_eco2,power_mw,148.883
-greylock_dbe_eco2,setup_slack_ns,0.143475
+greylock_dbe_eco2,power_mw,148.947
+greylock_dbe_eco2,setup_slack_ns,0.109268
 greylock_dbe_eco2,synth_cells,56463
-greylock_dbe_eco2,timed_endpoints,56827
-greylock_dbe_eco2,wire_length_um,3.58986e+06
+greylock_dbe_eco2,timed_endpoints,56832
+greylock_dbe_eco2,wire_length_um,3.4358e+06

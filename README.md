@@ -59,18 +59,19 @@ with `tlm_last`, and that the second abort word directly follows the first.
 
 | Target | Required | ECO 2 level (release 1.5) | ECO 1 level | Base level | Source | State |
 | --- | --- | --- | --- | --- | --- | --- |
-| sign-off run of each level | SIGNOFF PASS with every check applied | not run | SIGNOFF PASS greylock_dbe_eco1: 31 passed | SIGNOFF FAIL greylock_dbe: 29 passed; failed: electrical | run 43 | open: base level fails; ECO 2 level not signed off; no clean `make signoff` |
-| macro pin diodes | a diode of its own on the net within 40 um of each macro input and each cell input that a macro output drives | not run | 3,907 of 3,907 (farthest 39.5 um) | 3,908 of 3,908 (farthest 39.5 um) | `make macro-diodes`, run 43 | met at the base and ECO 1 levels |
-| antenna, strict form | no marker: the kit's deck with the macros' layout, a diode or driver counted only from the layer that joins it | not run | 4 gates: 2 at 201 (scan flop `u_fft/g_pair[2].u_first/out_index[6]`, from Metal4), 2 at 200 (buffer `fanout24389`, from Metal3); no macro input | 2 gates at 201 (the same flop, from Metal4); no macro input (run 42 on release 1.4's base layout: 38 gates, 200 to 253) | `make antenna-strict`, runs 43 and 42 | open: misses of 1 over 200 |
-| antenna, sign-off check | no net over the ratio | not run | none | none | sign-off run, run 43 | met at the base and ECO 1 levels |
-| electrical limits | slew, capacitance, fanout at every corner | not run | no miss at any corner | 2 misses at the slow corner: slew at `u_reorder/g_buffer[1].u_buffer/u_macro/A_DIN[20]` 0.662 ns (at most 0.595), capacitance at `u_link_bridge/u_readout_buffer/u_macro/B_DOUT[16]` 65.44 fF (at most 64) | sign-off run, run 43 | open at the base level |
-| routed setup slack, every mode and corner | at least 0 | not run | +0.130 ns | +0.142 ns (func, slow) | sign-off run, run 43 | met at the base and ECO 1 levels |
-| routed hold, every mode and corner | at least 0 | not run | +0.015 ns | +0.018 ns (fast corner) | sign-off run, run 43 | met at the base and ECO 1 levels |
-| routing, LVS, DRC (main rules) | no short or open; LVS clean; no marker | not run | clean; no marker (590 rules) | clean (481,765 instances compared); no marker (590 rules) | sign-off run, run 43 | met at the base and ECO 1 levels |
-| static IR drop at full-load power, slow corner | at most 1.6% (sign-off) | not run | 0.71% at 148.9 mW | 0.71% at 148.8 mW | sign-off run, run 43 | met at the base and ECO 1 levels |
+| sign-off run of each level | SIGNOFF PASS with every check applied | SIGNOFF PASS greylock_dbe_eco2: 31 passed | SIGNOFF PASS greylock_dbe_eco1: 31 passed | SIGNOFF FAIL greylock_dbe: 29 passed; failed: electrical | run 43 | open: base level fails; no clean `make signoff` |
+| macro pin diodes | a diode of its own on the net within 40 um of each macro input and each cell input that a macro output drives | 3,911 of 3,911 (farthest 39.5 um) | 3,907 of 3,907 (farthest 39.5 um) | 3,908 of 3,908 (farthest 39.5 um) | `make macro-diodes`, run 43 | met |
+| antenna, strict form | no marker: the kit's deck with the macros' layout, a diode or driver counted only from the layer that joins it | 4 gates, the same as at the ECO 1 level; no macro input | 4 gates: 2 at 201 (scan flop `u_fft/g_pair[2].u_first/out_index[6]`, from Metal4), 2 at 200 (buffer `fanout24389`, from Metal3); no macro input | 2 gates at 201 (the same flop, from Metal4); no macro input (run 42 on release 1.4's base layout: 38 gates, 200 to 253) | `make antenna-strict`, runs 43 and 42 | open: misses of 1 over 200 |
+| antenna, sign-off check | no net over the ratio | none | none | none | sign-off run, run 43 | met |
+| electrical limits | slew, capacitance, fanout at every corner | no miss at any corner | no miss at any corner | 2 misses at the slow corner: slew at `u_reorder/g_buffer[1].u_buffer/u_macro/A_DIN[20]` 0.662 ns (at most 0.595), capacitance at `u_link_bridge/u_readout_buffer/u_macro/B_DOUT[16]` 65.44 fF (at most 64) | sign-off run, run 43 | open at the base level |
+| routed setup slack, every mode and corner | at least 0 | +0.109 ns | +0.130 ns | +0.142 ns (func, slow) | sign-off run, run 43 | met |
+| routed hold, every mode and corner | at least 0 | +0.015 ns | +0.015 ns | +0.018 ns (fast corner) | sign-off run, run 43 | met |
+| routing, LVS, DRC (main rules) | no short or open; LVS clean; no marker | clean; no marker (590 rules) | clean; no marker (590 rules) | clean (481,765 instances compared); no marker (590 rules) | sign-off run, run 43 | met |
+| static IR drop at full-load power, slow corner | at most 1.6% (sign-off) | 0.71% at 148.9 mW | 0.71% at 148.9 mW | 0.71% at 148.8 mW | sign-off run, run 43 | met |
 | ECO proof before routing | every compare point proved | EQUIVALENCE PASS, 21,145 points, 697 to prove | EQUIVALENCE PASS, 21,141 points, 607 to prove |  | run 43 | met |
-| ECO size: cells added, removed, resized, moved; nets rerouted | ECO 2: at most 180, 75, 20, 0; 600. ECO 1: 500, 200, 20, 0; 1,300 | not run | 432, 158, 2, 0; 1,074 |  | sign-off run, run 43 | met at the ECO 1 level |
-| bench, coverage, mutants, equiv, rtl | as the sign-off run's checks | not run | pass: bench 16 of 16, gatesim 24 of 24, coverage 100% and 100%, mutants 28 of 30 and 18 of 20, equiv, rtl (8,702 of 8,789 registers proved, 0 differences in 64 random runs) | pass: bench 15 of 15, gatesim 22 of 22, coverage 100% and 100%, mutants 28 of 30 and 18 of 20, equiv, rtl (8,698 of 8,785 proved) | sign-off run, run 43 | met at the base and ECO 1 levels |
+| ECO size: cells added, removed, resized, moved; nets rerouted | ECO 2: at most 180, 75, 20, 0; 600. ECO 1: 500, 200, 20, 0; 1,300 | 121, 68, 0, 0; 336 | 432, 158, 2, 0; 1,074 |  | sign-off run, run 43 | met |
+| project checks run on release 1.5 | hold buffers at most 10% of cell area; idle power at most 15%; shift IR at most 2%; a via on every macro supply shape; shift simulation of every chain | not run | not run | 2.01% (1,502 buffers); 14.71%; 0.78%; 1,896 shapes, none without a via; 16 chains, 0 wrong bits | `make check-hold idle-power shift-ir macro-supply scan-shift`, run 43 | met at the base level |
+| bench, coverage, mutants, equiv, rtl | as the sign-off run's checks | pass: bench 16 of 16, gatesim 24 of 24, coverage 100% (1,028 lines) and 100% (457 branches), mutants 28 of 30 and 19 of 20, equiv, rtl (8,704 of 8,791 registers proved, 0 differences in 64 random runs) | pass: bench 16 of 16, gatesim 24 of 24, coverage 100% and 100%, mutants 28 of 30 and 18 of 20, equiv, rtl (8,702 of 8,789 registers proved, 0 differences in 64 random runs) | pass: bench 15 of 15, gatesim 22 of 22, coverage 100% and 100%, mutants 28 of 30 and 18 of 20, equiv, rtl (8,698 of 8,785 proved) | sign-off run, run 43 | met |
 
 ### Release 1.4's layouts (runs 40 and 41)
 
@@ -115,8 +116,8 @@ release 1.0 and 1.1 figures from run 40, unless a row names another run.
 
 Figures from runs are recorded in `runs/runs.rst`, with a record of each run
 that decided something. `runs/signoff.csv` is written by `signoff run
---record` and holds run 43's figures for `greylock_dbe` (from its failing
-sign-off run) and `greylock_dbe_eco1`, and run 41's for `greylock_dbe_eco2`. The excerpts in `runs/eco2/` come from run
+--record` and holds run 43's figures for every level, those of
+`greylock_dbe` from its failing sign-off run. The excerpts in `runs/eco2/` come from run
 41 and `runs/eco1/` from run 40 (release 1.4's layouts); `runs/release15/`
 holds run 43's strict antenna and diode summaries. The pictures in
 `runs/ir/` are written by `make ir-maps` on release 1.1's database in run
@@ -134,25 +135,24 @@ run 43.
   65.44 fF against 64 fF) at the slow corner in every mode. Their cause
   was not traced (run 43's record names two suspects). The ECO 1 level
   gives `SIGNOFF PASS greylock_dbe_eco1: 31 passed` with every check
-  applied. The ECO 2 level's stage was still running when run 43's results
-  were committed, so it has no sign-off run, frozen table or strict
-  antenna run on release 1.5, and `signoff/greylock_dbe_eco2_frozen.toml`
-  is still release 1.4's. No `make signoff` from a clean checkout has run
-  on release 1.5.
+  applied, and so does the ECO 2 level (`SIGNOFF PASS greylock_dbe_eco2:
+  31 passed`). No `make signoff` from a clean checkout has run on release
+  1.5.
 * The strict antenna check (`make antenna-strict`) fails on the base level
   by two gate polygons at a ratio of 201 against 200, under the scan flop
   `u_fft/g_pair[2].u_first/out_index[6]`, from Metal4; no macro input is
   over the ratio (run 43). At the ECO 1 level it fails by four: the same two and two at 200 under
   the buffer `fanout24389`, from Metal3. Each is one over the limit of the
   technology LEF; the check fails on them, and they stay listed. The ECO 2
-  level has not been checked.
-* The project's checks (IR maps, shift IR, idle power, supply current, hold
-  buffers, macro supplies, scan shift, views, reset-to-port timing) and the
-  kit's extra DRC rules have not run on release 1.5's layouts; their
-  figures in the second table are release 1.4's.
-* `runs/signoff.csv` holds run 43's figures for `greylock_dbe` (from its
-  failing sign-off run) and `greylock_dbe_eco1`, and run 41's (release
-  1.4) for `greylock_dbe_eco2`.
+  level fails by the same four as the ECO 1 level.
+* Of the project's checks, only the hold buffers, idle power, shift IR,
+  macro supplies and the shift simulation ran on release 1.5, at the base
+  level (all pass). IR maps, supply current, views and reset-to-port
+  timing, every project check at the ECO levels and the kit's extra DRC
+  rules have not run on release 1.5's layouts; their figures in the second
+  table are release 1.4's.
+* `runs/signoff.csv` holds run 43's figures for every level, those of
+  `greylock_dbe` from its failing sign-off run.
 * The rtl check of each level rests compare points of release 1.0's
   multiplier logic on 20,000 random cycles, not on a proof, as its note
   says: 87 of 29,590 for release 1.0 and 86 of 29,602 for release 1.1 (run
@@ -289,7 +289,7 @@ files. In run 43 (release 1.5) the stages through the post-route ECO took
 40 minutes, the shift hold stage 5, the diode stage 14 (two diode passes
 and the repair pass between them), the final stage 25 with four antenna
 rounds and the timing and GDS 4, so about 88 minutes from synthesis to
-GDS; the ECO 1 stage took 53 minutes and each sign-off run 24 to 27
+GDS; the ECO 1 and ECO 2 stages took 53 and 42 minutes and each sign-off run 24 to 27
 minutes beside other jobs. In run 40, from synthesis to GDS took 69 minutes, the ECO 1 and ECO 2
 stages 45 and 38 minutes, and each level's sign-off run 22 to 23 minutes on
 six threads. In run 34 (release 1.1) the ECO 1 stage took 34 minutes, and the
