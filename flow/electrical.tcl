@@ -2,7 +2,11 @@
 
 source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] cell_places.tcl]
-begin_stage "eco electrical"
+# ELECTRICAL_LABEL (default electrical) names the pass's reports, its scaled
+# extraction beside ELECTRICAL_OUTPUT, and the nets and buffers that it adds,
+# so that the pass can run again on a database that holds the first one's.
+set label [expr {[info exists ::env(ELECTRICAL_LABEL)] ? $::env(ELECTRICAL_LABEL) : "electrical"}]
+begin_stage "eco $label"
 
 # Load the first func pass's database with its own extraction at three corners
 # The macros' slew limits bind at the typical and fast corners, where they
@@ -29,7 +33,7 @@ set_dont_use $dont_use
 # routes again around its own buffers.
 set margin 1.2
 foreach {corner kind} {slow max typical nominal fast min} {
-    set scaled $build_dir/eco/electrical.$kind.spef
+    set scaled [file dirname $output_odb]/$label.$kind.spef
     exec sed "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $margin PF/" $spef.$kind > $scaled
     if {[catch {exec grep -q "^\\*C_UNIT $margin PF\$" $scaled}]} {
         error "no capacitance unit of 1 PF in $spef.$kind"
@@ -119,7 +123,7 @@ proc spread_groups {iterms span} {
 set fanout_limit 8
 set names [violators]
 step "[llength $names] pins over a slew or capacitance limit at some corner"
-set out [open $report_dir/electrical.before.txt w]
+set out [open $report_dir/$label.before.txt w]
 puts $out [join $names "\n"]
 close $out
 
@@ -148,7 +152,7 @@ foreach name $names {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set output [odb::dbNet_create $block "electrical_net_$index"]
+    set output [odb::dbNet_create $block "${label}_net_$index"]
     if {[$iterm isOutputSignal]} {
         # Carry the loads from strong buffers beside the driver, at most
         # eight loads a buffer, because one buffer for every load broke the
@@ -157,12 +161,12 @@ foreach name $names {
         set groups [load_groups $loads $fanout_limit]
         set part 0
         foreach group $groups {
-            set group_net [expr {$part ? [odb::dbNet_create $block "electrical_net_${index}_$part"] : $output}]
+            set group_net [expr {$part ? [odb::dbNet_create $block "${label}_net_${index}_$part"] : $output}]
             foreach load $group {
                 $load disconnect
                 $load connect $group_net
             }
-            add_buffer sg13g2_buf_8 electrical_buffer_${index}_$part $x $y $net $group_net
+            add_buffer sg13g2_buf_8 ${label}_buffer_${index}_$part $x $y $net $group_net
             incr part
         }
         dict set buffered $net 1
@@ -174,7 +178,7 @@ foreach name $names {
             set macro [[$iterm getInst] getBBox]
             set y [expr {$y < ([$macro yMin] + [$macro yMax]) / 2 ? [$macro yMin] - round(($macro_halo + 3.78) * $dbu) : [$macro yMax] + round($macro_halo * $dbu)}]
         }
-        add_buffer sg13g2_buf_4 electrical_buffer_$index $x $y $net $output
+        add_buffer sg13g2_buf_4 ${label}_buffer_$index $x $y $net $output
     }
     incr index
 }
@@ -208,13 +212,13 @@ dict for {net pins} $slow {
             lappend xs $x
             lappend ys $y
         }
-        set clock_net [odb::dbNet_create $block "electrical_clock_$clock_buffers"]
+        set clock_net [odb::dbNet_create $block "${label}_clock_$clock_buffers"]
         $clock_net setSigType CLOCK
         foreach iterm $group {
             $iterm disconnect
             $iterm connect $clock_net
         }
-        add_buffer sg13g2_buf_8 electrical_clock_buffer_$clock_buffers \
+        add_buffer sg13g2_buf_8 ${label}_clock_buffer_$clock_buffers \
             [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $net $clock_net
         incr clock_buffers
     }
@@ -224,7 +228,7 @@ step "$clock_buffers clock buffers for [tcl::mathop::+ 0 {*}[lmap pins [dict val
 # Count the loads of every net that a new buffer drives or feeds
 set most_loads 0
 foreach inst [$block getInsts] {
-    if {![string match electrical_* [$inst getName]]} continue
+    if {![string match ${label}_* [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -284,10 +288,10 @@ step "detailed route"
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 set_thread_count 8
-detailed_route -output_drc $report_dir/electrical.drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/$label.drc.rpt -verbose 1
 set_thread_count 4
 global_connect
-set out [open $report_dir/electrical.summary.txt w]
+set out [open $report_dir/$label.summary.txt w]
 puts $out "pins_before [llength $names]"
 puts $out "buffers $index"
 puts $out "clock_buffers $clock_buffers"

@@ -139,23 +139,32 @@ $(SHIFT_HOLD_ODB): $(BUILD_DIR)/shift_hold/inputs
 	    $(OPENROAD) -log $(LOG_DIR)/extract.shift_hold.log flow/extract.tcl
 	SHIFT_HOLD_SPEF=$(BUILD_DIR)/shift_hold/$(BLOCK) $(OPENROAD) -log $(LOG_DIR)/shift_hold.log flow/shift_hold.tcl
 
-# A diode beside each macro pin that has none yet, then a func repair pass
-# (design, setup and hold) on a fresh extraction, since the diodes and
-# their routes load the nets (run 43: a buffer driving seven macro bit-mask
-# pins read 0.78 ns of slew against 0.60), then the diodes again for any
-# pin that the pass gave a buffer of its own
+# A diode beside each macro pin that has none yet; then the electrical
+# pass on a fresh extraction, since the diodes and their routes load the
+# nets and the resizer sees only wire load on the nets that it builds; then
+# a func repair pass (design, setup and hold) on the extraction of that;
+# then the diodes again for any pin that the passes gave a buffer of its
+# own. Run 43 had the repair pass alone, and its base level failed the
+# sign-off command's electrical check on two pins whose nets the diodes had
+# lengthened (0.662 against 0.595 ns, 65.44 against 64 fF).
 DIODES_FIRST := $(BUILD_DIR)/diodes_first/$(BLOCK)
+DIODES_ELECTRICAL := $(BUILD_DIR)/diodes_electrical/$(BLOCK)
 DIODES_REPAIRED := $(BUILD_DIR)/diodes_repair/$(BLOCK)
 $(BUILD_DIR)/diodes/inputs: $(SHIFT_HOLD_ODB) FORCE
-	$(call hash_inputs,$(SHIFT_HOLD_ODB) flow/diodes.tcl flow/macro_diodes.tcl flow/eco.tcl flow/extract.tcl flow/cell_places.tcl $(SETUP_FILES) $(CONSTRAINTS))
+	$(call hash_inputs,$(SHIFT_HOLD_ODB) flow/diodes.tcl flow/macro_diodes.tcl flow/electrical.tcl flow/eco.tcl flow/extract.tcl flow/cell_places.tcl $(SETUP_FILES) $(CONSTRAINTS))
 
 $(DIODES_ODB): $(BUILD_DIR)/diodes/inputs
 	DIODES_INPUT=$(SHIFT_HOLD_ODB) DIODES_OUTPUT=$(DIODES_FIRST).odb DIODES_LABEL=diodes_first \
 	    $(OPENROAD) -log $(LOG_DIR)/diodes_first.log flow/diodes.tcl
 	EXTRACT_STAGE=diodes_first EXTRACT_ODB=$(DIODES_FIRST).odb EXTRACT_SPEF=$(DIODES_FIRST) \
 	    $(OPENROAD) -log $(LOG_DIR)/extract.diodes_first.log flow/extract.tcl
-	@mkdir -p $(dir $(DIODES_REPAIRED))
-	ECO_PASS=func ECO_LABEL=diodes ECO_INPUT=$(DIODES_FIRST).odb ECO_SPEF=$(DIODES_FIRST) \
+	@mkdir -p $(dir $(DIODES_ELECTRICAL)) $(dir $(DIODES_REPAIRED))
+	ELECTRICAL_LABEL=diodes_electrical ELECTRICAL_INPUT=$(DIODES_FIRST).odb ELECTRICAL_SPEF=$(DIODES_FIRST) \
+	    ELECTRICAL_OUTPUT=$(DIODES_ELECTRICAL).odb \
+	    $(OPENROAD) -log $(LOG_DIR)/diodes_electrical.log flow/electrical.tcl
+	EXTRACT_STAGE=diodes_electrical EXTRACT_ODB=$(DIODES_ELECTRICAL).odb EXTRACT_SPEF=$(DIODES_ELECTRICAL) \
+	    $(OPENROAD) -log $(LOG_DIR)/extract.diodes_electrical.log flow/extract.tcl
+	ECO_PASS=func ECO_LABEL=diodes ECO_INPUT=$(DIODES_ELECTRICAL).odb ECO_SPEF=$(DIODES_ELECTRICAL) \
 	    ECO_OUTPUT=$(DIODES_REPAIRED).odb ECO_ROUTE=1 \
 	    $(OPENROAD) -log $(LOG_DIR)/eco.diodes.log flow/eco.tcl
 	DIODES_INPUT=$(DIODES_REPAIRED).odb $(OPENROAD) -log $(LOG_DIR)/diodes.log flow/diodes.tcl
