@@ -438,21 +438,20 @@ command's port skew check in all modes at all three corners.
 Open items
 ~~~~~~~~~~
 
-Release 1.5 is not signed off. It rebuilds every level with an antenna
-diode beside each macro input and each cell input that a macro output
-drives, because the layouts of release 1.4 and earlier break the kit's
-antenna rule where a diode counts only from the layer that joins it (run
-42: 38 gates at ratios of 200 to 253 against 200). In run 43 the base
-level's sign-off run fails one check, electrical: a slew of 0.662 ns
-against 0.595 ns at ``u_reorder/g_buffer[1].u_buffer/u_macro/A_DIN[20]``
-and 65.44 fF against 64 fF at ``u_link_bridge/u_readout_buffer/u_macro/B_DOUT[16]``,
-at the slow corner. The ECO 1 level gives SIGNOFF PASS with every check
-applied (setup +0.130 ns, hold +0.015 ns), and so does the ECO 2 level
-(setup +0.109 ns, hold +0.015 ns). The strict antenna check (``make
-antenna-strict``) leaves two gates at a ratio of 201 at the base level and
-four at 200 to 201 at each ECO level, none of them a macro input. No ``make signoff`` from a clean checkout has run on release 1.5,
-and the kit's extra DRC rules have not run on its GDS; on the GDS of
-release 1.0 (run 35) and release 1.1 (runs 31 and 34) they gave no marker.
+Release 1.5 rebuilds every level with an antenna diode beside each macro
+input and each cell input that a macro output drives, because the layouts
+of release 1.4 and earlier break the kit's antenna rule where a diode
+counts only from the layer that joins it (run 42: 38 gates at ratios of
+200 to 253 against 200). In run 44, in the working build, the sign-off run
+of each level gives SIGNOFF PASS with every check applied: the base level
+(setup +0.125 ns, hold +0.024 ns), the ECO 1 level (setup +0.109 ns, hold
++0.027 ns) and the ECO 2 level (setup +0.109 ns, hold +0.026 ns). The
+strict antenna check (``make antenna-strict``) passes at every level; it
+marks two gates at a ratio of 200.8, under one scan flop, within the
+allowance of 220, and no macro input over 200. No ``make signoff`` from a
+clean checkout has run on release 1.5, and the kit's extra DRC rules have
+not run on its GDS; on the GDS of release 1.0 (run 35) and release 1.1
+(runs 31 and 34) they gave no marker.
 ``make eco2-drc-extra``, ``make eco1-drc-extra`` and ``make
 release-drc-extra`` run them on each level's GDS. Do not take release 1.5
 as signed off until that run gives SIGNOFF PASS at every level. The

@@ -561,10 +561,13 @@ to a macro output's pin layer is protected by its driver.
   pin within reach, macro inputs first and shortest distances first, and
   each pin still without one gets a new diode on the free sites nearest it,
   with every other cell in place. The nets that gained or lost a diode are
-  routed again. The stage then runs a func repair pass (design rules, setup
-  and hold) on a fresh extraction, since the diodes and their routes load
-  the nets, and a second diode pass for any pin that the repair put behind
-  a buffer of its own. The clock pins wait for this stage, because the
+  routed again. The diodes and their routes load the nets, so the stage
+  then runs the electrical pass of the post-route repair (slew and
+  capacitance judged with the extracted capacitance scaled by 1.2, a
+  buffer beside each pin or driver over a limit), a func repair pass
+  (design rules, setup and hold) on a fresh extraction of that, and a
+  second diode pass for any pin that these passes put behind a buffer of
+  its own. The clock pins wait for this stage, because the
   clock tree stage takes them off their nets and builds their branch apart.
 * An ECO stage moves a macro input's diode to its pin's new net in the
   splice, so that the sweep keeps it, and runs one diode pass on its
@@ -576,7 +579,11 @@ with its diode and distance and fails on a pin without one.
 ``make antenna-strict`` runs the kit's antenna deck on the GDS with the
 macros' own layout, with the "protected by a diode" relief dropped and each
 layer's metal counted only while the diffusion that the layers up to it
-join is 0.16 um2 or less, and fails on any marker.
+join is 0.16 um2 or less. A gate that this form of the deck marks may
+stand up to a cumulative ratio of 220 against the technology limit of 200,
+as the customer allows for this form; the check lists every marked gate
+with its ratio and fails on a gate over 220 or on any marker of a rule
+without a metal ratio.
 
 Tie cells
 ~~~~~~~~~

@@ -496,3 +496,14 @@ hold slack over every mode and corner.
      - 54,055
      - 56.7%
      - `run43_macro_pin_diodes.rst`
+   * - 44
+     - 2796815
+     - release 1.5 with the electrical pass in the diode stage: SIGNOFF PASS greylock_dbe (30 passed), greylock_dbe_eco1 and greylock_dbe_eco2 (31 passed each); strict antenna 2 gates at 200.8 at every level, within 220, none at a macro; no clean make signoff
+     - +0.125
+     - 0.00
+     - +0.024
+     - 0
+     - no marker
+     - 54,055
+     - 56.7%
+     - `run44_diode_stage_electrical.rst`

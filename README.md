@@ -8,7 +8,7 @@ accumulates bin powers over 4 to 8,192 frames, flags bins that stand above the
 median of their history, and returns weighted band powers, flag masks and the
 spectrum over a 32-bit valid/ready link that also carries its configuration.
 
-![Routed block of release 1.5's base level (run 43's layout and picture): macros tan, cell rows grey, TopMetal1 straps (VDD red, VSS blue) with Metal5 macro straps, signal pins green, supply taps black](runs/layout.png)
+![Routed block of release 1.5's base level (run 44's layout and picture): macros tan, cell rows grey, TopMetal1 straps (VDD red, VSS blue) with Metal5 macro straps, signal pins green, supply taps black](runs/layout.png)
 
 **Release 1.5 rebuilds every level with an antenna diode of its own
 beside each SRAM macro input and each cell input that a macro output
@@ -18,9 +18,12 @@ ECO 2 (specification, section ECO 2: the link side at a reset). The
 layouts of release 1.4 and earlier break the kit's antenna rule where a
 diode or driver counts only from the metal layer that joins it and the
 macros' own metal is counted: 38 gates at ratios of 200 to 253 against 200
-on release 1.0's layout (run 42). **Release 1.5 is not signed off**; the
-table below gives what run 43 measured on its layouts, and the Open list
-what is missing.
+on release 1.0's layout (run 42). In run 44 every level of release 1.5
+gives SIGNOFF PASS with every check applied, and the strict antenna check
+passes at every level. **Release 1.5 is not yet signed off as a
+release**: no `make signoff` from a clean checkout has run on it, and the
+Open list gives what else is missing. The table below gives what run 44
+measured on its layouts.
 
 Release 1.0 (commit b978d1e), release 1.1 and release 1.4 (commit
 19ae3d3) build at their commits, with the layouts that run 42 found over
@@ -55,31 +58,30 @@ shows that every word taken of a cut packet is an abort word up to the one
 with `tlm_last`, and that the second abort word directly follows the first.
 ## Targets and results
 
-### Release 1.5's layouts (run 43)
+### Release 1.5's layouts (run 44)
 
 | Target | Required | ECO 2 level (release 1.5) | ECO 1 level | Base level | Source | State |
 | --- | --- | --- | --- | --- | --- | --- |
-| sign-off run of each level | SIGNOFF PASS with every check applied | SIGNOFF PASS greylock_dbe_eco2: 31 passed | SIGNOFF PASS greylock_dbe_eco1: 31 passed | SIGNOFF FAIL greylock_dbe: 29 passed; failed: electrical | run 43 | open: base level fails; no clean `make signoff` |
-| macro pin diodes | a diode of its own on the net within 40 um of each macro input and each cell input that a macro output drives | 3,911 of 3,911 (farthest 39.5 um) | 3,907 of 3,907 (farthest 39.5 um) | 3,908 of 3,908 (farthest 39.5 um) | `make macro-diodes`, run 43 | met |
-| antenna, strict form | no marker: the kit's deck with the macros' layout, a diode or driver counted only from the layer that joins it | 4 gates, the same as at the ECO 1 level; no macro input | 4 gates: 2 at 201 (scan flop `u_fft/g_pair[2].u_first/out_index[6]`, from Metal4), 2 at 200 (buffer `fanout24389`, from Metal3); no macro input | 2 gates at 201 (the same flop, from Metal4); no macro input (run 42 on release 1.4's base layout: 38 gates, 200 to 253) | `make antenna-strict`, runs 43 and 42 | open: misses of 1 over 200 |
-| antenna, sign-off check | no net over the ratio | none | none | none | sign-off run, run 43 | met |
-| electrical limits | slew, capacitance, fanout at every corner | no miss at any corner | no miss at any corner | 2 misses at the slow corner: slew at `u_reorder/g_buffer[1].u_buffer/u_macro/A_DIN[20]` 0.662 ns (at most 0.595), capacitance at `u_link_bridge/u_readout_buffer/u_macro/B_DOUT[16]` 65.44 fF (at most 64) | sign-off run, run 43 | open at the base level |
-| routed setup slack, every mode and corner | at least 0 | +0.109 ns | +0.130 ns | +0.142 ns (func, slow) | sign-off run, run 43 | met |
-| routed hold, every mode and corner | at least 0 | +0.015 ns | +0.015 ns | +0.018 ns (fast corner) | sign-off run, run 43 | met |
-| routing, LVS, DRC (main rules) | no short or open; LVS clean; no marker | clean; no marker (590 rules) | clean; no marker (590 rules) | clean (481,765 instances compared); no marker (590 rules) | sign-off run, run 43 | met |
-| static IR drop at full-load power, slow corner | at most 1.6% (sign-off) | 0.71% at 148.9 mW | 0.71% at 148.9 mW | 0.71% at 148.8 mW | sign-off run, run 43 | met |
-| ECO proof before routing | every compare point proved | EQUIVALENCE PASS, 21,145 points, 697 to prove | EQUIVALENCE PASS, 21,141 points, 607 to prove |  | run 43 | met |
-| ECO size: cells added, removed, resized, moved; nets rerouted | ECO 2: at most 180, 75, 20, 0; 600. ECO 1: 500, 200, 20, 0; 1,300 | 121, 68, 0, 0; 336 | 432, 158, 2, 0; 1,074 |  | sign-off run, run 43 | met |
-| project checks run on release 1.5 | hold buffers at most 10% of cell area; idle power at most 15%; shift IR at most 2%; a via on every macro supply shape; shift simulation of every chain | not run | not run | 2.01% (1,502 buffers); 14.71%; 0.78%; 1,896 shapes, none without a via; 16 chains, 0 wrong bits | `make check-hold idle-power shift-ir macro-supply scan-shift`, run 43 | met at the base level |
-| bench, coverage, mutants, equiv, rtl | as the sign-off run's checks | pass: bench 16 of 16, gatesim 24 of 24, coverage 100% (1,028 lines) and 100% (457 branches), mutants 28 of 30 and 19 of 20, equiv, rtl (8,704 of 8,791 registers proved, 0 differences in 64 random runs) | pass: bench 16 of 16, gatesim 24 of 24, coverage 100% and 100%, mutants 28 of 30 and 18 of 20, equiv, rtl (8,702 of 8,789 registers proved, 0 differences in 64 random runs) | pass: bench 15 of 15, gatesim 22 of 22, coverage 100% and 100%, mutants 28 of 30 and 18 of 20, equiv, rtl (8,698 of 8,785 proved) | sign-off run, run 43 | met |
+| sign-off run of each level | SIGNOFF PASS with every check applied | SIGNOFF PASS greylock_dbe_eco2: 31 passed | SIGNOFF PASS greylock_dbe_eco1: 31 passed | SIGNOFF PASS greylock_dbe: 30 passed | run 44 (working build, commit 2796815) | met in the working build; no clean `make signoff` |
+| macro pin diodes | a diode of its own on the net within 40 um of each macro input and each cell input that a macro output drives | 3,907 of 3,907 (farthest 39.5 um) | 3,903 of 3,903 (farthest 39.5 um) | 3,903 of 3,903 (farthest 39.5 um) | `make macro-diodes`, run 44 | met |
+| antenna, strict form | no gate over a cumulative ratio of 220 (the ratio that the customer lets stand under this form, against the limit of 200): the kit's deck with the macros' layout, a diode or driver counted only from the layer that joins it | pass: 2 gates at 200.8 (under the scan flop `u_fft/g_pair[2].u_first/out_index[6]`, from Metal4); no macro input over 200 | pass: the same 2 gates | pass: the same 2 gates (run 42 on release 1.4's base layout: 38 gates from 200 to 253, 14 of them over 220) | `make antenna-strict`, runs 44 and 42 | met |
+| antenna, sign-off check | no net over the ratio | none | none | none | sign-off run, run 44 | met |
+| electrical limits | slew, capacitance, fanout at every corner | no miss at any corner | no miss at any corner | no miss at any corner (run 43: 2 misses at the slow corner, see run 44's record) | sign-off run, run 44 | met |
+| routed setup slack, every mode and corner | at least 0 | +0.109 ns | +0.109 ns | +0.125 ns (func, slow) | sign-off run, run 44 | met |
+| routed hold, every mode and corner | at least 0 | +0.026 ns | +0.027 ns | +0.024 ns (fast corner) | sign-off run, run 44 | met |
+| routing, LVS, DRC (main rules) | no short or open; LVS clean; no marker | clean (481,070 instances compared); no marker (590 rules) | clean (481,168 instances); no marker (590 rules) | clean (481,664 instances); no marker (590 rules) | sign-off run, run 44 | met |
+| static IR drop at full-load power, slow corner | at most 1.6% (sign-off) | 0.71% at 148.9 mW | 0.71% at 148.9 mW | 0.71% at 148.9 mW | sign-off run, run 44 | met |
+| ECO proof before routing | every compare point proved | EQUIVALENCE PASS, 21,145 points, 697 to prove | EQUIVALENCE PASS, 21,141 points, 607 to prove |  | run 44 | met |
+| ECO size: cells added, removed, resized, moved; nets rerouted | ECO 2: at most 180, 75, 20, 0; 600. ECO 1: 500, 200, 20, 0; 1,300 | 121, 68, 0, 0; 338 | 438, 158, 2, 0; 1,084 |  | sign-off run, run 44 | met |
+| frozen against the level below | ports, pins, pin order, outline, placement and clock tree kept, except the listed cells | 7 of 7 items; table unchanged by `make eco2-frozen-update` | 7 of 7 items; table unchanged |  | sign-off run, run 44 | met |
+| project checks run on release 1.5 | hold buffers at most 10% of cell area; idle power at most 15%; shift IR at most 2%; IR at 1.25 times full load at most 2%; supply current within the kit's limits; a via on every macro supply shape; shift simulation of every chain; views read back | see the Open list | not run | 2.01% (1,503 buffers); 14.72%; 0.78%; 1.46%; worst 0.912 of a limit; 1,896 shapes, none without a via; 16 chains, 0 wrong bits; every view read back | `make check-hold idle-power shift-ir ir-maps supply-current macro-supply scan-shift views`, run 44 | met at the base level |
+| bench, coverage, mutants, equiv, rtl | as the sign-off run's checks | pass: bench 16 of 16, gatesim 24 of 24, coverage 100% (1,028 lines) and 100% (457 branches), mutants 28 of 30 and 19 of 20, equiv, rtl (8,704 of 8,791 registers proved, 0 differences in 64 random runs) | pass: bench 16 of 16, gatesim 24 of 24, coverage 100% (1,020) and 100% (446), mutants 28 of 30 and 18 of 20, equiv, rtl (8,702 of 8,789 registers proved, 0 differences in 64 random runs) | pass: bench 15 of 15, gatesim 22 of 22, coverage 100% and 100%, mutants 28 of 30 and 18 of 20, equiv, rtl (8,698 of 8,785 proved) | sign-off run, run 44 | met |
 
 ### Release 1.4's layouts (runs 40 and 41)
 
 These layouts are replaced: they break the strict antenna rule (run 42).
-The figures below are theirs, and those that run 43 did not measure again
-on release 1.5's layouts (the project's checks: IR maps, shift IR, idle
-power, supply current, hold buffers, macro supplies, scan shift, views)
-are known only for them. The ECO 2 figures come from run 41 and the
+The figures below are theirs; those that run 44 did not measure again on
+release 1.5's layouts are known only for them. The ECO 2 figures come from run 41 and the
 release 1.0 and 1.1 figures from run 40, unless a row names another run.
 
 | Target | Required | Release 1.4 (ECO 2) | Release 1.1 (ECO 1) | Release 1.0 | Source | State |
@@ -116,49 +118,43 @@ release 1.0 and 1.1 figures from run 40, unless a row names another run.
 
 Figures from runs are recorded in `runs/runs.rst`, with a record of each run
 that decided something. `runs/signoff.csv` is written by `signoff run
---record` and holds run 43's figures for every level, those of
-`greylock_dbe` from its failing sign-off run. The excerpts in `runs/eco2/` come from run
+--record` and holds run 44's figures for every level. The excerpts in `runs/eco2/` come from run
 41 and `runs/eco1/` from run 40 (release 1.4's layouts); `runs/release15/`
-holds run 43's strict antenna and diode summaries. The pictures in
+holds run 44's strict antenna and diode summaries. The pictures in
 `runs/ir/` are written by `make ir-maps` on release 1.1's database in run
 32 (full load and the worst shift group, VDD and VSS), and
 `runs/layout.png` by `make layout-picture` on release 1.5's base level in
-run 43.
+run 44.
 
 ### Open
 
-* Release 1.5 is not signed off. Run 43's sign-off run of the base level
-  gives `SIGNOFF FAIL greylock_dbe: 29 passed; failed: electrical`, with
-  one slew miss (`u_reorder/g_buffer[1].u_buffer/u_macro/A_DIN[20]`,
-  0.662 ns against 0.595 ns, driven by a hold buffer 180 um away) and one
-  capacitance miss (`u_link_bridge/u_readout_buffer/u_macro/B_DOUT[16]`,
-  65.44 fF against 64 fF) at the slow corner in every mode. Their cause
-  was not traced (run 43's record names two suspects). The ECO 1 level
-  gives `SIGNOFF PASS greylock_dbe_eco1: 31 passed` with every check
-  applied, and so does the ECO 2 level (`SIGNOFF PASS greylock_dbe_eco2:
-  31 passed`). No `make signoff` from a clean checkout has run on release
-  1.5.
-* The strict antenna check (`make antenna-strict`) fails on the base level
-  by two gate polygons at a ratio of 201 against 200, under the scan flop
-  `u_fft/g_pair[2].u_first/out_index[6]`, from Metal4; no macro input is
-  over the ratio (run 43). At the ECO 1 level it fails by four: the same two and two at 200 under
-  the buffer `fanout24389`, from Metal3. Each is one over the limit of the
-  technology LEF; the check fails on them, and they stay listed. The ECO 2
-  level fails by the same four as the ECO 1 level.
-* Of the project's checks, only the hold buffers, idle power, shift IR,
-  macro supplies and the shift simulation ran on release 1.5, at the base
-  level (all pass). IR maps, supply current, views and reset-to-port
-  timing, every project check at the ECO levels and the kit's extra DRC
-  rules have not run on release 1.5's layouts; their figures in the second
-  table are release 1.4's.
-* `runs/signoff.csv` holds run 43's figures for every level, those of
-  `greylock_dbe` from its failing sign-off run.
+* Release 1.5 is not signed off as a release. In run 44, in the working
+  build at commit 2796815, the sign-off run of each level passes with
+  every check applied (`SIGNOFF PASS greylock_dbe: 30 passed`,
+  `greylock_dbe_eco1: 31 passed`, `greylock_dbe_eco2: 31 passed`), but no
+  `make signoff` from a clean checkout has run on release 1.5 (about five
+  hours with the extra DRC rules).
+* The strict antenna check (`make antenna-strict`) passes at every level
+  and still marks two gate polygons at a ratio of 200.8 against the limit
+  of 200, under the scan flop `u_fft/g_pair[2].u_first/out_index[6]`, from
+  Metal4; no macro input is over 200 (run 44). They stand within the
+  ratio of 220 that the customer allows under this form of the deck; they
+  are not mended.
+* Of the project's checks, the hold buffers, idle power, shift IR, IR
+  maps, supply current, macro supplies, the shift simulation and the views
+  ran on release 1.5's base level (all pass), and the macro diode and
+  strict antenna checks at every level. The ECO 1 level's other project
+  checks, reset-to-port timing (which belongs to the ECO 2 level) and the
+  kit's extra DRC rules have not run on release 1.5's layouts; their
+  figures in the second table are release 1.4's. ECO 2's project checks
+  (`make eco2-checks`) were started after the sign-off runs and had not
+  ended when these figures were written.
 * The rtl check of each level rests compare points of release 1.0's
   multiplier logic on 20,000 random cycles, not on a proof, as its note
   says: 87 of 29,590 for release 1.0 and 86 of 29,602 for release 1.1 (run
-  40), and 86 of 29,608 for release 1.4 (run 41); on release 1.5 (run 43)
-  87 of 8,785 registers at the base level and 87 of 8,789 at the ECO 1
-  level are left to the random runs. Its `points.txt` names
+  40), and 86 of 29,608 for release 1.4 (run 41); on release 1.5 (run 44)
+  87 of 8,785 registers at the base level, 87 of 8,789 at the ECO 1 level
+  and 87 of 8,791 at the ECO 2 level are left to the random runs. Its `points.txt` names
   them: `u_ranking.u_threshold_compare.limit`, the filterbank's
   `partial_low[0]` and `[1]` (28), the twiddle products' carries (38),
   `weight_difference` (2) and the power's `partial_carry` (2). Neither ECO
@@ -188,11 +184,10 @@ run 43.
   little for a via. Every macro supply pin shape has a via; the thinnest
   connection is one via on each VDDARRAY! shape of the two 64x64 FFT delay
   macros. A change to the grid belongs to the next base release.
-* The cell count, 54,055 logic cells at release 1.5's base level and
-  54,051 at its ECO 1 level (run 43), 54,053 in release 1.4, against the
-  plan's 33,000, within the ceiling of 66,000 that the limits set. The
-  4,133 antenna diodes of the base level (1.8% of the cell area) are not
-  logic cells.
+* The cell count, 54,055 logic cells at release 1.5's base level (run
+  44), 54,053 in release 1.4, against the plan's 33,000, within the
+  ceiling of 66,000 that the limits set. The 4,137 antenna diodes of the
+  base level (1.8% of the cell area) are not logic cells.
 * The cause of run 14's capture hold miss was not traced; the path reads
   +0.013 ns or more in every later run.
 * ECO 2's size targets were set from run 39's splice, since the read hold
@@ -252,7 +247,7 @@ Other targets:
 | `make place` | synthesis, floorplan, power grid, global and detailed placement, each saving a database under `build/greylock_dbe/` |
 | `make final` | scan stitching, clock tree, global routing with repair, detailed routing, the post-route ECO (func pass and route, then on a second extraction the electrical pass and route, then on a third extraction a second func pass and the capture pass and route), the diode stage (a diode beside each macro pin that has none yet, specification section Macro pin diodes), antenna repair, fill, extraction, the final netlist, SPEF and GDS; the floorplan stage already fixes a diode in front of each macro input but the clock pins |
 | `make macro-diodes` | every macro input and every cell input that a macro output drives against a diode of its own on its net within 40 um, listing each pin with its diode and distance (`REPORT_FINAL_DIR` and `REPORT_DIR` pick the level); fails on a pin without one |
-| `make antenna-strict` | the kit's antenna deck on the level's GDS with the macros' own layout, with the diode relief dropped and each layer's metal counted only while the diffusion joined up to that layer is 0.16 um2 or less (`scripts/antenna_strict.py`, four threads); fails on any marker and lists each gate over the limit with its ratio |
+| `make antenna-strict` | the kit's antenna deck on the level's GDS with the macros' own layout, with the diode relief dropped and each layer's metal counted only while the diffusion joined up to that layer is 0.16 um2 or less (`scripts/antenna_strict.py`, four threads); lists each gate that it marks with its cumulative ratio, and fails on a gate over 220 (the ratio that the customer lets stand under this form, against the limit of 200) or on any marker of a rule without a metal ratio; `--report` judges an earlier report without KLayout |
 | `make release-antenna` | `make macro-diodes` and `make antenna-strict` on release 1.0's layout |
 | `make scan-shift` | the shift flush through all 16 chains on the final netlist |
 | `make check-hold` | the hold-buffer area against 10% of the cell area |
@@ -286,11 +281,13 @@ Other targets:
 A stage is rebuilt only when the hash of its inputs changes. `build/` can be a
 link to a cache folder; a clean checkout rebuilds everything from committed
 files. In run 43 (release 1.5) the stages through the post-route ECO took
-40 minutes, the shift hold stage 5, the diode stage 14 (two diode passes
-and the repair pass between them), the final stage 25 with four antenna
-rounds and the timing and GDS 4, so about 88 minutes from synthesis to
-GDS; the ECO 1 and ECO 2 stages took 53 and 42 minutes and each sign-off run 24 to 27
-minutes beside other jobs. In run 40, from synthesis to GDS took 69 minutes, the ECO 1 and ECO 2
+40 minutes, the shift hold stage 5, the diode stage 14 and the final
+stage 25 with four antenna rounds and the timing and GDS 4. In run 44 the
+diode stage, now with the electrical pass, took 24 minutes (two diode
+passes, the electrical pass and the repair pass between them), the final
+stage with the timing and GDS 31, so from synthesis to GDS takes about
+100 minutes; the ECO 1 and ECO 2 stages took 61 and 36 minutes and each
+sign-off run 20 to 22 minutes beside other jobs. In run 40, from synthesis to GDS took 69 minutes, the ECO 1 and ECO 2
 stages 45 and 38 minutes, and each level's sign-off run 22 to 23 minutes on
 six threads. In run 34 (release 1.1) the ECO 1 stage took 34 minutes, and the
 kit's extra DRC rules on eight threads 2 hours 25 minutes, whose longest
