@@ -205,9 +205,10 @@ both together                 The block starts as from power-up.
 From the assertion of either reset pin, ``cmd_ready`` and ``tlm_valid`` are low
 and no word moves in either direction. Both fall asynchronously, through the
 clears of the reset synchronizers and then of their own registers. At the
-slow corner they fall 7.4 ns after ``core_rst_n`` and 3.3 ns after
-``link_rst_n`` (2.7 ns and 1.2 ns at the fast corner), with 20 fF on each
-port (``make reset-to-ports``, run 41). Because each reset is asynchronous
+slow corner they fall 8.4 ns after ``core_rst_n`` and 3.4 ns after
+``link_rst_n`` (3.0 ns and 1.3 ns at the fast corner), with 20 fF on each
+port (``make reset-to-ports`` on release 1.5's ECO 2 level, run 44;
+release 1.4 read 7.4 ns and 3.3 ns in run 41). Because each reset is asynchronous
 to ``link_clk``, a ``link_clk`` edge
 that comes within that time of the fall can still see either output high and
 move one word. Treat such a word as one that moved before the reset. A command
@@ -449,9 +450,10 @@ of each level gives SIGNOFF PASS with every check applied: the base level
 strict antenna check (``make antenna-strict``) passes at every level; it
 marks two gates at a ratio of 200.8, under one scan flop, within the
 allowance of 220, and no macro input over 200. No ``make signoff`` from a
-clean checkout has run on release 1.5, and the kit's extra DRC rules have
-not run on its GDS; on the GDS of release 1.0 (run 35) and release 1.1
-(runs 31 and 34) they gave no marker.
+clean checkout has run on release 1.5. The kit's extra DRC rules gave no
+marker on its base level's GDS (862 rules, run 44) and have not run on its
+ECO levels' GDS; on the GDS of release 1.0 (run 35) and release 1.1 (runs
+31 and 34) they gave no marker.
 ``make eco2-drc-extra``, ``make eco1-drc-extra`` and ``make
 release-drc-extra`` run them on each level's GDS. Do not take release 1.5
 as signed off until that run gives SIGNOFF PASS at every level. The

@@ -164,3 +164,29 @@ core_rst_n to cmd_ready``: the base level has no such path, which is the
 fault that ECO 2 mends (run 36's record), and on release 1.4's base
 layout (run 42's database) the script stops the same way. Its figures
 belong to the ECO 2 level.
+
+The kit's extra DRC rules on the base level
+-------------------------------------------
+
+``signoff run signoff/greylock_dbe_eco1_drc.toml --only drc -j 6 -D
+final=build/greylock_dbe/final``, the command that ``make
+release-drc-extra`` gives, started by hand beside the ECO stages so that
+only one make walked the stages' inputs, 00:34 to 03:06: drc PASS, 862
+KLayout rules, no marker, 9,104 s. The ECO levels' GDS were not run.
+
+ECO 2's project checks
+----------------------
+
+``make eco2-checks``, 02:10 to 03:19, passed: scan shift (16 chains of 542
+to 545 flops, no wrong bit), hold buffers (1,510, 2.01% of the cell area),
+the four-state run, the abort-word proof and its self-test, idle power
+(14.76%), shift IR (0.78%), IR maps (1.47% at 1.25 times full load),
+macro supplies, supply current (worst 0.912 of a limit), the layout
+picture, shift hold by group, the tie report, the macro diodes, the strict
+antenna check, the views (pin order equal to release 1.0's) and every
+self-test. ``make reset-to-ports`` on the level: ``cmd_ready`` and
+``tlm_valid`` fall 8.382 and 8.317 ns after ``core_rst_n`` and 3.418 and
+3.344 ns after ``link_rst_n`` at the slow corner (3.036, 3.023, 1.321 and
+1.305 ns at the fast corner), against 7.376 and 3.254 ns to ``cmd_ready``
+at the slow corner in run 41; the longer time from ``core_rst_n`` was not
+traced.
