@@ -190,3 +190,15 @@ self-test. ``make reset-to-ports`` on the level: ``cmd_ready`` and
 1.305 ns at the fast corner), against 7.376 and 3.254 ns to ``cmd_ready``
 at the slow corner in run 41; the longer time from ``core_rst_n`` was not
 traced.
+
+Clean build of the base level
+-----------------------------
+
+``make final`` in a clean clone of commit 1430f0f with an empty build
+folder, 02:27 to 03:59, beside the checks above: the databases of the
+route, post-route ECO, shift hold, diode and final stages, and the final
+netlist, are byte for byte those of the working build; the GDS differs only
+in the time stamps of its library and structure records, and the SPEF only
+in its date line. The final stage's antenna rounds read 76, 3, 1, 1 and 0
+as in the working build. No sign-off run was made on the clean build, and
+the ECO levels were not built in it.

@@ -134,7 +134,9 @@ run 44.
   every check applied (`SIGNOFF PASS greylock_dbe: 30 passed`,
   `greylock_dbe_eco1: 31 passed`, `greylock_dbe_eco2: 31 passed`), but no
   `make signoff` from a clean checkout has run on release 1.5 (about five
-  hours with the extra DRC rules).
+  hours with the extra DRC rules). A clean `make final` of the base level
+  (commit 1430f0f) gave the working build's final database and netlist
+  byte for byte, and its GDS up to time stamps (run 44's record).
 * The strict antenna check (`make antenna-strict`) passes at every level
   and still marks two gate polygons at a ratio of 200.8 against the limit
   of 200, under the scan flop `u_fft/g_pair[2].u_first/out_index[6]`, from
