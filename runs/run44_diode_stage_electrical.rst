@@ -202,3 +202,13 @@ in the time stamps of its library and structure records, and the SPEF only
 in its date line. The final stage's antenna rounds read 76, 3, 1, 1 and 0
 as in the working build. No sign-off run was made on the clean build, and
 the ECO levels were not built in it.
+
+ECO 1's project checks
+----------------------
+
+``make eco1-checks``, 03:20 to 04:29, beside the clean build, passed: scan
+shift (16 chains of 542 to 545 flops, no wrong bit), hold buffers (1,510,
+2.01%), the four-state run, idle power (14.75%), shift IR (0.78%), IR maps
+(1.47%), macro supplies, supply current (worst 0.912 of a limit), the
+macro diodes, the strict antenna check, the views (pin order equal to
+release 1.0's) and every self-test.

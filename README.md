@@ -74,7 +74,7 @@ with `tlm_last`, and that the second abort word directly follows the first.
 | ECO proof before routing | every compare point proved | EQUIVALENCE PASS, 21,145 points, 697 to prove | EQUIVALENCE PASS, 21,141 points, 607 to prove |  | run 44 | met |
 | ECO size: cells added, removed, resized, moved; nets rerouted | ECO 2: at most 180, 75, 20, 0; 600. ECO 1: 500, 200, 20, 0; 1,300 | 121, 68, 0, 0; 338 | 438, 158, 2, 0; 1,084 |  | sign-off run, run 44 | met |
 | frozen against the level below | ports, pins, pin order, outline, placement and clock tree kept, except the listed cells | 7 of 7 items; table unchanged by `make eco2-frozen-update` | 7 of 7 items; table unchanged |  | sign-off run, run 44 | met |
-| project checks run on release 1.5 | hold buffers at most 10% of cell area; idle power at most 15%; shift IR at most 2%; IR at 1.25 times full load at most 2%; supply current within the kit's limits; a via on every macro supply shape; shift simulation of every chain; views read back | `make eco2-checks` passes: 2.01% (1,510 buffers); 14.76%; 0.78%; 1.47%; worst 0.912 of a limit; 1,896 shapes, none without a via; 16 chains of 542 to 545, 0 wrong bits; every view read back, pin order equal to release 1.0's; four-state run, abort-word proof and the self-tests pass | see the Open list | 2.01% (1,503 buffers); 14.72%; 0.78%; 1.46%; worst 0.912 of a limit; 1,896 shapes, none without a via; 16 chains, 0 wrong bits; every view read back | `make eco2-checks`; `make check-hold idle-power shift-ir ir-maps supply-current macro-supply scan-shift views`; run 44 | met at the ECO 2 and base levels |
+| project checks run on release 1.5 | hold buffers at most 10% of cell area; idle power at most 15%; shift IR at most 2%; IR at 1.25 times full load at most 2%; supply current within the kit's limits; a via on every macro supply shape; shift simulation of every chain; views read back | `make eco2-checks` passes: 2.01% (1,510 buffers); 14.76%; 0.78%; 1.47%; worst 0.912 of a limit; 1,896 shapes, none without a via; 16 chains of 542 to 545, 0 wrong bits; every view read back, pin order equal to release 1.0's; four-state run, abort-word proof and the self-tests pass | `make eco1-checks` passes: 2.01% (1,510 buffers); 14.75%; 0.78%; 1.47%; worst 0.912 of a limit; 1,896 shapes, none without a via; 16 chains of 542 to 545, 0 wrong bits; every view read back, pin order equal to release 1.0's; four-state run and the self-tests pass | 2.01% (1,503 buffers); 14.72%; 0.78%; 1.46%; worst 0.912 of a limit; 1,896 shapes, none without a via; 16 chains, 0 wrong bits; every view read back | `make eco2-checks`, `make eco1-checks`; `make check-hold idle-power shift-ir ir-maps supply-current macro-supply scan-shift views`; run 44 | met |
 | DRC, the kit's extra rules | no marker | not run | not run | no marker (862 rules), drc PASS in 2 h 32 min on six threads | `signoff run` of the ECO 1 DRC configuration on the base level's GDS, as `make release-drc-extra` does, run 44 | met at the base level; open at the ECO levels |
 | bench, coverage, mutants, equiv, rtl | as the sign-off run's checks | pass: bench 16 of 16, gatesim 24 of 24, coverage 100% (1,028 lines) and 100% (457 branches), mutants 28 of 30 and 19 of 20, equiv, rtl (8,704 of 8,791 registers proved, 0 differences in 64 random runs) | pass: bench 16 of 16, gatesim 24 of 24, coverage 100% (1,020) and 100% (446), mutants 28 of 30 and 18 of 20, equiv, rtl (8,702 of 8,789 registers proved, 0 differences in 64 random runs) | pass: bench 15 of 15, gatesim 22 of 22, coverage 100% and 100%, mutants 28 of 30 and 18 of 20, equiv, rtl (8,698 of 8,785 proved) | sign-off run, run 44 | met |
 
@@ -143,12 +143,10 @@ run 44.
   Metal4; no macro input is over 200 (run 44). They stand within the
   ratio of 220 that the customer allows under this form of the deck; they
   are not mended.
-* The project's checks passed on release 1.5's ECO 2 level (`make
-  eco2-checks`) and on its base level (all but the ECO-only ones), and the
-  macro diode and strict antenna checks at every level (run 44). The ECO 1
-  level's other project checks (`make eco1-checks`) were started after
-  the sign-off runs and had not ended when these figures were written. The
-  kit's extra DRC rules ran on the base level's GDS (no marker) and not on
+* The project's checks passed on release 1.5's ECO 2 and ECO 1 levels
+  (`make eco2-checks`, `make eco1-checks`) and on its base level (all but
+  the ECO-only ones), and the macro diode and strict antenna checks at
+  every level (run 44). The kit's extra DRC rules ran on the base level's GDS (no marker) and not on
   the ECO levels' GDS; each takes about two and a half hours. The figures
   of the second table are release 1.4's.
 * The rtl check of each level rests compare points of release 1.0's
